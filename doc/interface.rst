@@ -1,0 +1,637 @@
+Harrier-NQE interface
+=====================
+
+Harrier-NQE takes doorbell and MSI-X table writes and read completions from
+the PCIe transaction layer, fetches submission queue entries from host memory,
+sends each command to one of eight flash back ends, and writes completion
+entries and MSI-X messages back to the host. Firmware configures it with typed
+packets on the return link, which also carries the back ends' completions.
+This document specifies everything that can be seen at the ports, fully enough
+to verify the block from it. Queue semantics follow the NVM Express Base
+Specification (queue model, phase tag, completion queue entry) and the NVMe over
+PCIe Transport Specification 1.4 (section 3.1.2 for doorbells, section 3.4 for
+the command exchange). Where this document and those differ, this document
+describes the engine's share of the work.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``QUEUE_PAIRS``
+     - 64 (40 to 64)
+     - submission and completion queues, each numbered 0 to ``QUEUE_PAIRS`` - 1; queue 0 is the admin queue
+   * - vectors
+     - ``QUEUE_PAIRS``
+     - MSI-X table entries
+   * - queue size
+     - 2 to 4096 entries
+     - ``QSIZE`` is zero-based (1 to 4095), as in NVMe
+   * - tags
+     - 256
+     - commands outstanding at the back ends
+   * - prefetch slots
+     - 4 per submission queue
+     -
+
+Ports
+-----
+
+Every port is synchronous to the rising edge of ``clk`` except ``rst_n``.
+A valid/ready transfer takes place at a rising edge where both are high. A
+source holds valid and its payload until the transfer, and valid never depends
+on ready. A sink may change ready in any cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - southwest corner
+     - core clock, 900 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - asynchronous reset, active low
+   * - ``pcie_rx_valid``, ``pcie_rx_ready``
+     - in, out
+     - 1, 1
+     - west
+     - inbound beat handshake
+   * - ``pcie_rx_sop``, ``pcie_rx_eop``
+     - in
+     - 1, 1
+     - west
+     - first and last beat of a packet
+   * - ``pcie_rx_hdr``
+     - in
+     - 128
+     - west
+     - packet header, valid on the first beat
+   * - ``pcie_rx_data``
+     - in
+     - 256
+     - west
+     - payload, byte 0 in bits 7:0
+   * - ``pcie_tx_valid``, ``pcie_tx_ready``
+     - out, in
+     - 1, 1
+     - west
+     - outbound beat handshake
+   * - ``pcie_tx_sop``, ``pcie_tx_eop``
+     - out
+     - 1, 1
+     - west
+     - first and last beat; every outbound packet is one beat, so both are high with valid
+   * - ``pcie_tx_hdr``
+     - out
+     - 128
+     - west
+     - packet header
+   * - ``pcie_tx_data``
+     - out
+     - 256
+     - west
+     - payload, byte 0 in bits 7:0
+   * - ``pcie_engine_up``
+     - out
+     - 1
+     - west
+     - high while the engine is out of reset
+   * - ``be_cmd_valid``
+     - out
+     - 8
+     - east
+     - bit n: link n carries a command beat
+   * - ``be_cmd_sop``
+     - out
+     - 8
+     - east
+     - bit n: first beat of a command on link n
+   * - ``be_cmd_data``
+     - out
+     - 1024
+     - east
+     - link n in bits 128n+127:128n
+   * - ``be_cmd_credit``
+     - in
+     - 8
+     - east
+     - bit n: a one-cycle pulse returns one command credit of link n
+   * - ``be_link_up``
+     - out
+     - 8
+     - east
+     - bit n: high while the engine is out of reset
+   * - ``ret_valid``, ``ret_ready``
+     - in, out
+     - 1, 1
+     - north
+     - return link handshake
+   * - ``ret_data``
+     - in
+     - 64
+     - north
+     - return link packet
+   * - ``ret_evt_valid``
+     - out
+     - 1
+     - north
+     - event strobe, one cycle per event, no back-pressure
+   * - ``ret_evt_data``
+     - out
+     - 16
+     - north
+     - event code and detail
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - south
+     - scan shift enable and test mode, low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - south
+     - scan chains
+
+The back ends are placed east of the block in link order, link 0 at the north
+end. Pin order on every edge is given in the plan.
+
+Transaction-layer packets
+-------------------------
+
+Both PCIe streams use one 128-bit header layout. The transaction layer passes
+to the engine only memory writes that hit the engine's range of BAR0 and the
+completions of the engine's own reads, and it forwards outbound packets as
+they are.
+
+.. list-table:: Header fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 7:0
+     - type
+     - ``20h`` memory read (MRd), ``60h`` memory write (MWr), ``4Ah`` completion with data (CplD), ``0Ah`` completion without data (Cpl)
+   * - 17:8
+     - length
+     - payload length in dwords (MRd: requested length)
+   * - 23:18
+     - reserved
+     - zero
+   * - 31:24
+     - tag
+     - request tag; a completion carries the tag of its request
+   * - 34:32
+     - status
+     - completion status: 0 successful, 1 unsupported request, 2 configuration retry, 4 completer abort, 7 completion timeout
+   * - 47:35
+     - reserved
+     - zero
+   * - 59:48
+     - byte count
+     - completions: bytes still owed for the request, this packet's included (0 means 4096)
+   * - 63:60
+     - byte enables
+     - first dword byte enables; ``Fh`` on every packet the engine sends, and required on inbound writes
+   * - 127:64
+     - address
+     - requests: the 64-bit address (inbound writes: the offset in BAR0); completions: bits 70:64 hold the lower address
+
+Inbound writes are one dword long, with the dword in ``pcie_rx_data[31:0]``,
+and take one beat. A read completion carries whole 64-byte entries in two
+beats each: bytes 0 to 31 of an entry in the first beat and bytes 32 to 63 in
+the second. The transaction layer may split the completion of one request at
+any 64-byte boundary, and delivers the parts of one request in address order.
+Packets are never interleaved beat by beat. A failed read, including a
+completion timeout that the transaction layer detects, is delivered as one Cpl
+beat with a non-zero status.
+
+The engine sends three kinds of packet, each of one beat.
+
+.. list-table:: Outbound packets
+   :header-rows: 1
+
+   * - Packet
+     - Header
+     - Data
+   * - entry read
+     - MRd, length 16 x n dwords (n = 1 to 4), tag = submission queue number, address = SQ base + 64 x fetch index
+     - zero
+   * - completion entry write
+     - MWr, length 4, address = CQ base + 16 x tail
+     - the 16-byte entry in bits 127:0
+   * - MSI-X message
+     - MWr, length 1, address from the vector's table entry
+     - message data in bits 31:0
+
+The MSI-X message address is the table entry's address high dword and address
+low dword with bits 1:0 cleared.
+
+BAR0 map
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Register
+   * - ``1000h`` + (2y) x (4 << DSTRD)
+     - SQ y tail doorbell (SQyTDBL), value in bits 11:0
+   * - ``1000h`` + (2y + 1) x (4 << DSTRD)
+     - CQ y head doorbell (CQyHDBL), value in bits 11:0
+   * - ``2000h`` + 16v + 4d
+     - MSI-X table entry v, dword d: 0 message address low (bits 1:0 read as zero), 1 message address high, 2 message data, 3 vector control (bit 0 mask)
+
+DSTRD is set by firmware (0 to 3, so the doorbell region ends below ``2000h``).
+A write is an invalid doorbell register, dropped and reported, when its offset
+lies in the doorbell region but not on a doorbell of an enabled queue, lies
+outside both regions, or has byte enables other than ``Fh`` or a length other
+than one. Bits 31:12 of a doorbell value are ignored.
+
+Doorbells
+---------
+
+A tail doorbell for SQ y is valid when SQ y is enabled and the value is at
+most its ``QSIZE``. A head doorbell for CQ y is valid when CQ y is enabled and
+the value lies in the range from the current head to the current tail, walking
+forward through the queue, both ends included. The tail here counts every entry
+that the engine has built for the queue, including entries that have not yet
+left the block. An invalid value is dropped, leaves the queue unchanged, and
+is reported. A valid head doorbell returns the slots between the old and the
+new head to the queue's free count.
+
+Doorbells take effect in the order they are accepted, so the later of two
+doorbells to one queue wins. A tail doorbell and a fetch decision for the same
+queue in one cycle: the fetch uses the old tail, and the new tail is seen from
+the next cycle.
+
+Entry flow
+----------
+
+Each submission queue keeps a tail, a fetch index (the next entry to read from
+the host), a head (the next entry to dispatch), four prefetch slots used in
+ring order, and at most one open read. A queue may be fetched when it is
+enabled, its fetch index differs from its tail, it has no read open, no read
+error has stopped it, and at least two of its slots are free (neither holding
+an entry nor owed by a read). Among such queues the engine picks one per cycle
+by round robin in queue order. It requests n entries, where n is the least of:
+
+- 4,
+- the free slots,
+- the entries from the fetch index to the tail,
+- the entries from the fetch index to the end of the queue (a read never wraps),
+- the entries from the fetch address to the next 4 KiB boundary,
+- the Max Read Request Size divided by 64.
+
+The read is tagged with the queue number. Its record holds the first slot and
+the bytes requested. Each completion's entries land in slots found from the
+byte count (bytes already delivered = bytes requested - byte count), and each
+slot becomes valid once both of its beats have arrived. The read closes when
+its last byte arrives.
+
+A completion whose tag has no open read is dropped and reported. A completion
+with an error status closes the read, reports a read error, and stops further
+fetching from that queue. Entries already received are dispatched normally, and
+the queue then waits for firmware to disable it. The drain is reported as for
+any disable. The slots that the failed read owed are released, and the fetch
+index is not advanced over them.
+
+Dispatch
+--------
+
+A submission queue is eligible for a grant when it is enabled, the slot at its
+head holds a valid entry, and its bound completion queue has a free slot.
+A grant also needs a free tag and a back end that has a credit and whose
+command register is idle or sends its last beat in the cycle the command moves
+in. The grant takes one CQ slot from the free count, so that posting never
+waits for room. A grant can issue every second cycle.
+
+Queues are served in this order:
+
+1. the admin queue (SQ 0),
+2. urgent queues (class 0),
+3. weighted round robin over the high, medium and low classes (classes 1, 2 and 3).
+
+A weighted round robin round gives the high, medium and low classes HPW + 1,
+MPW + 1 and LPW + 1 grants. Inside a round the high class is served until its
+grants are used or none of its queues is eligible, then medium, then low. A new
+round starts with full counts when no class that has grants left has an
+eligible queue. Inside one class, queues are served by round robin in queue
+order, starting after the queue granted last in that class.
+
+The back end is the next one, in round-robin order after the one used last,
+that has a credit and a free command register.
+
+The command is sent as four beats of 128 bits on consecutive cycles, bytes
+16k to 16k + 15 of the entry in beat k, with ``be_cmd_sop`` high on beat 0.
+The command identifier (bits 31:16 of dword 0) is replaced by the tag in bits
+23:16 and zero in bits 31:24. Each command uses one credit. A back end may
+hold at most 15 credits.
+
+An admin Asynchronous Event Request (opcode ``0Ch`` on SQ 0) returns its CQ
+slot to the free count when it is dispatched, because it may stay outstanding
+for ever. Its completion takes a slot when it is posted. While no slot is free
+it waits in a side buffer of four entries, so that other completions pass it.
+Firmware keeps at most four Asynchronous Event Requests outstanding.
+
+The SQ head advances when an entry is dispatched. Completion entries report
+the head as it is when the entry is built.
+
+Completion flow
+---------------
+
+The return link carries the back ends' completions. The tag selects the
+command's SQ, CQ and command identifier. A completion whose tag is not
+outstanding is dropped and reported. Otherwise the engine builds the entry,
+writes it at the CQ's tail, advances the tail, inverts the phase when the tail
+wraps to 0, and frees the tag.
+
+.. list-table:: Completion entry (16 bytes)
+   :header-rows: 1
+
+   * - Dword
+     - Bits
+     - Field
+   * - 0
+     - 31:0
+     - command specific, from the back end
+   * - 1
+     - 31:0
+     - zero
+   * - 2
+     - 15:0
+     - SQ head (SQHD)
+   * - 2
+     - 31:16
+     - SQ identifier (SQID)
+   * - 3
+     - 15:0
+     - command identifier (CID), as the host wrote it
+   * - 3
+     - 16
+     - phase tag (P)
+   * - 3
+     - 31:17
+     - status field, from the back end
+
+Entries leave the block in the order they are built. A completion entry and a
+head doorbell for the same CQ in one cycle both take effect.
+
+Interrupts
+----------
+
+Each completion queue names a vector and an interrupt enable. When an entry
+of a queue with interrupts enabled leaves the block, its vector counts it. The
+admin completion queue interrupts on every entry. Any other vector interrupts
+when its count reaches THR + 1, or when TIME is non-zero and TIME ticks have
+passed since the first entry it counted. A tick is ``TICK`` clock cycles. An
+interrupt is an MSI-X message when neither the vector's mask bit nor the
+function mask is set, and otherwise sets the vector's pending bit. Either way
+the count and timer restart. A pending vector sends its message as soon as
+both masks are clear, and the pending bit then clears. A message never leaves
+before the entry that it announces.
+
+Where requests meet
+-------------------
+
+Every memory in the engine is single-ported, and where two requests meet the
+outcome is fixed. Nothing is lost, and the later request only waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - read completion beat and dispatch read on one prefetch bank
+     - the beat is written, the dispatch read waits one cycle
+   * - tag map write at dispatch and tag map read for a completion
+     - the write goes first, the completion waits one cycle (``ret_ready`` may fall)
+   * - staging write and staging read
+     - the write goes first, the read toward ``pcie_tx`` waits
+   * - CQ head doorbell and completion reading one CQ context
+     - the doorbell goes first, the completion waits one cycle
+   * - configuration write and any read of a context memory
+     - the write goes first
+   * - MSI-X table write and message build
+     - the table write (a read and a write of the entry) goes first, and ``pcie_rx_ready`` is low in the cycle after the write is accepted
+   * - two doorbells for one queue
+     - applied in order, the later value wins
+   * - tail doorbell and fetch decision for one queue
+     - the fetch uses the old tail
+   * - completion and CQ head doorbell for one CQ
+     - both take effect in the same cycle
+   * - configuration write and traffic on one queue
+     - refused while the queue is enabled or draining (see Queue configuration)
+   * - settings packet and traffic
+     - as the Settings table states
+
+``pcie_rx_ready`` is high out of reset, except in the cycle after an MSI-X
+table write is accepted. ``ret_ready`` is high out of reset except while the
+completion path is stalled: staging full, the Asynchronous Event Request side
+buffer full, or a tag map or context read waiting.
+
+Outbound arbitration
+--------------------
+
+When several packets are ready in one cycle, ``pcie_tx`` carries a completion
+entry write first, then an MSI-X message, then an entry read.
+
+Return link packets
+-------------------
+
+Bits 63:60 of ``ret_data`` give the packet type. Queue packets hold the queue
+number in bits 57:52.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Packet
+     - Fields
+   * - 1
+     - back-end completion
+     - 55:48 tag, 47:33 status field, 31:0 dword 0
+   * - 2
+     - SQ base
+     - 57:52 queue, 51:0 base address bits 63:12
+   * - 3
+     - SQ attributes
+     - 57:52 queue, 11:0 QSIZE, 17:12 CQ number, 19:18 class
+   * - 4
+     - CQ base
+     - 57:52 queue, 51:0 base address bits 63:12
+   * - 5
+     - CQ attributes
+     - 57:52 queue, 11:0 QSIZE, 17:12 vector, 18 interrupt enable
+   * - 6
+     - queue control
+     - 57:52 queue, 0 enable (1) or disable (0), 1 CQ (1) or SQ (0)
+   * - 7
+     - arbitration
+     - 7:0 HPW, 15:8 MPW, 23:16 LPW
+   * - 8
+     - interrupt coalescing
+     - 7:0 THR, 15:8 TIME, 32:16 TICK
+   * - 9
+     - reserved for per-vector interrupt configuration
+     - reported as an invalid packet
+   * - 10
+     - engine settings
+     - 1:0 DSTRD, 4:2 Max Read Request Size (0 for 128 bytes, 1 or more for 256 bytes), 6 MSI-X function mask
+
+Types 0 and 11 to 15 are invalid packets, dropped and reported. Unused bits are
+ignored.
+
+Settings
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Reset value
+     - Takes effect
+   * - HPW, MPW, LPW
+     - 0, 0, 0
+     - at the next weighted round robin round
+   * - THR, TIME, TICK
+     - 0, 0, 90000
+     - at the next completion counted
+   * - DSTRD
+     - 0
+     - for doorbells accepted after the packet; change it only while every queue is disabled
+   * - Max Read Request Size
+     - 1 (256 bytes)
+     - for reads requested after the packet
+   * - MSI-X function mask
+     - 0
+     - from the next cycle
+
+Queue configuration
+-------------------
+
+Firmware creates a queue by writing its base and attributes and then enabling
+it. Enabling clears the queue's pointers and slots. A CQ starts with phase 1
+and a free count of ``QSIZE``. The engine refuses, drops and reports:
+
+- a base or attribute write to a queue that is enabled or draining,
+- an enable of a queue that is enabled or draining,
+- an enable of an SQ whose CQ is not enabled,
+- a disable of a CQ while an enabled or draining SQ is bound to it,
+- a disable of a queue that is not enabled.
+
+SQ 0 must be bound to CQ 0, and an SQ's size, binding and class cannot change
+while it is enabled or draining.
+
+Disabling an SQ stops fetching and drops its buffered entries. Its open read
+stays open until its last byte or an error arrives, and the data is dropped.
+Commands already dispatched complete normally. The drain is reported once the
+open read has closed and no command of the queue is outstanding, and the queue
+is then disabled. Disabling a CQ is reported once no slot is reserved for it
+and every entry built for it has left the block.
+
+Events
+------
+
+``ret_evt_data`` holds a code in bits 15:12 and a detail in bits 11:0. Events
+wait in an eight-entry queue and leave one per cycle. An event that finds the
+queue full is lost, and an overflow event carrying the number lost (saturating
+at 4095) follows once there is room.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Event
+     - Detail
+   * - 1
+     - invalid doorbell register
+     - bits 11:2 of the offset
+   * - 2
+     - invalid doorbell value
+     - 7:0 doorbell index (2y for SQ y, 2y + 1 for CQ y)
+   * - 3
+     - SQ drained
+     - 5:0 queue
+   * - 4
+     - CQ drained
+     - 5:0 queue
+   * - 5
+     - read error
+     - 5:0 queue, 10:8 completion status
+   * - 6
+     - completion tag not outstanding
+     - 7:0 tag
+   * - 7
+     - configuration refused
+     - 5:0 queue, 11:8 packet type
+   * - 8
+     - invalid packet
+     - 11:8 return link type, or 7:0 inbound header type with bit 11 clear and bit 10 set
+   * - 9
+     - read completion with no open read
+     - 7:0 tag
+   * - 15
+     - events lost
+     - count
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released synchronously. The engine is
+in reset from the second rising edge of ``clk`` after ``rst_n`` falls until the
+fourth rising edge after it rises. In reset every valid output,
+``pcie_rx_ready``, ``ret_ready``, ``pcie_engine_up`` and ``be_link_up`` are low,
+so no port accepts a transfer. ``pcie_engine_up`` and ``be_link_up`` rise
+together with the two ready outputs when reset ends, and a transfer offered in
+that first cycle is accepted as usual.
+
+A reset disables every queue, frees every tag and clears every credit, open
+read and setting. It leaves the context and MSI-X table memories as they were,
+except that every vector's mask bit is set and its pending bit cleared. Firmware
+re-creates the queues.
+
+When ``pcie_engine_up`` falls, the transaction layer discards every read the
+engine has outstanding, the later completions of those reads and the rest of
+any packet it was delivering. When ``be_link_up`` falls, a back end drops any
+partial command and every command it holds, and returns credits only while
+``be_link_up`` is high. After it rises, the back end returns its full credit
+count by pulses. A completion of a command sent before the reset finds its tag
+free and is dropped and reported.
+
+Rate and latency
+----------------
+
+With all queues active, host read latency of 300 cycles, back-end turnaround
+of 300 cycles, an interrupt per completion and a doorbell per four entries, the
+engine fetches, dispatches and completes one command every 3 cycles.
+
+Latency is counted in clock edges from the edge that accepts the input transfer
+to the edge that accepts the resulting output transfer, with the output's ready
+held high and no other traffic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Bound
+   * - SQ tail doorbell accepted on ``pcie_rx``
+     - entry read accepted on ``pcie_tx``
+     - 8 cycles
+   * - back-end completion accepted on ``ret``
+     - completion entry write accepted on ``pcie_tx``
+     - 9 cycles

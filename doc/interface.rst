@@ -400,7 +400,10 @@ when its count reaches THR + 1, or when TIME is non-zero and TIME ticks have
 passed since the first entry it counted. A tick is ``TICK`` clock cycles. An
 interrupt is an MSI-X message when neither the vector's mask bit nor the
 function mask is set, and otherwise sets the vector's pending bit. Either way
-the count and timer restart. A pending vector sends its message as soon as
+the count and timer restart. Ticks are counted by one prescaler for the whole
+engine, so a timer interrupt comes between (TIME - 1) x TICK and TIME x TICK
+cycles after the first entry counted. A TICK of 0 acts as 1. Interrupts of a
+vector that is already pending merge into one message. A pending vector sends its message as soon as
 both masks are clear, and the pending bit then clears. A message never leaves
 before the entry that it announces.
 
@@ -440,8 +443,10 @@ outcome is fixed. Nothing is lost, and the later request only waits.
 
 ``pcie_rx_ready`` is high out of reset, except in the cycle after an MSI-X
 table write is accepted. ``ret_ready`` is high out of reset except while the
-completion path is stalled: staging full, the Asynchronous Event Request side
-buffer full, or a tag map or context read waiting.
+completion path is stalled (staging full, the Asynchronous Event Request side
+buffer full, or a tag map or context read waiting), and for two cycles after it
+accepts an SQ attributes, CQ attributes or queue control packet, so that the
+next packet is checked against the queue state that packet left.
 
 Outbound arbitration
 --------------------
@@ -507,9 +512,12 @@ Settings
    * - HPW, MPW, LPW
      - 0, 0, 0
      - at the next weighted round robin round
-   * - THR, TIME, TICK
-     - 0, 0, 90000
-     - at the next completion counted
+   * - THR, TICK
+     - 0, 90000
+     - from the next cycle
+   * - TIME
+     - 0
+     - for timers started after the packet
    * - DSTRD
      - 0
      - for doorbells accepted after the packet; change it only while every queue is disabled
@@ -549,7 +557,8 @@ Events
 ``ret_evt_data`` holds a code in bits 15:12 and a detail in bits 11:0. Events
 wait in an eight-entry queue and leave one per cycle. An event that finds the
 queue full is lost, and an overflow event carrying the number lost (saturating
-at 4095) follows once there is room.
+at 4095) follows once there is room. An event leaves at the earliest three
+cycles after its cause.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,556 @@
+Harrier-NQE plan
+================
+
+Harrier-NQE is the NVMe queue engine of a Gen6 x4 SSD controller. It takes
+doorbell writes from the PCIe transaction layer, reads submission queue
+entries from host memory into an on-chip prefetch buffer, arbitrates between
+the submission queues and sends each command to one of eight flash back ends.
+Back-end completions return on a 64-bit link. From them the engine writes
+16-byte completion entries to host memory and raises MSI-X interrupts with
+coalescing. Firmware sets up queues, weights and coalescing with typed packets
+on the same return link, and there is no register bus. The block is signed off
+flat as ``nqe`` at 900 MHz, with about 50,000 cells and 21 SRAM macros.
+
+What is seen at the ports is specified in :doc:`interface`, which takes
+precedence over this document where the two differ. The protocol models are
+described in :doc:`protocol_model` and the testbench in :doc:`verification`.
+
+Every figure below is planned. Cell counts, areas and path delays are
+estimates made before synthesis, and the measured figures in ``runs/``
+replace them as the flow reaches each stage. Figures that rest on the kit's
+fakeram views are marked as estimates, because those views are an abstract
+and a single Liberty view used at every corner.
+
+Parameters
+----------
+
+============================  ===========================================
+Parameter                     Value
+============================  ===========================================
+``QUEUE_PAIRS``               64 planned, 40 to 64 accepted after trial synthesis
+queue depth                   up to 4,096 entries, so pointers and counts are 12 bits
+prefetch slots                4 per submission queue, 256 at 64 queue pairs
+tags                          256 commands outstanding at the back ends
+back-end links                8, 128 bits, four beats per command
+============================  ===========================================
+
+Queue depth stops at 4,096 because only 256 commands can be outstanding, so
+deeper queues would add nothing inside the engine.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Flops (estimate)
+   * - ``nqe_rx``
+     - decodes inbound beats into doorbells, MSI-X table writes and read completions, and writes completion data into the prefetch banks
+     -
+   * - ``nqe_sq_state``
+     - SQ tail, fetch index and head, size, CQ binding, class, slot valid bits, open-read record, outstanding-command count, enable and draining
+     - 5,400 (about 84 a queue)
+   * - ``nqe_fetch``
+     - picks a queue by round robin, reads its base and requests 1 to 4 entries
+     -
+   * - ``nqe_arbiter``
+     - admin, then urgent, then weighted round robin over high, medium and low
+     -
+   * - ``nqe_prefetch``
+     - four banks of two 64x256 macros, word q of bank s holding slot s of queue q
+     -
+   * - ``nqe_dispatch``
+     - 512-bit dispatch register, free-tag vector, tag map write, CID replaced by the tag, back-end choice
+     - 900
+   * - ``nqe_be_link`` (8)
+     - 512-bit command register, four-beat serializer, credit counter
+     - 4,200
+   * - ``nqe_poster``
+     - return-link intake, tag map read, entry build, staging and bypass, AER side buffer
+     -
+   * - ``nqe_cq_state``
+     - CQ head, tail, phase, free-slot count and enable
+     - 2,400 (about 38 a queue)
+   * - ``nqe_coalescer``
+     - completion count and timer per vector, MSI-X mask and pending bits, message build
+     - 1,200 (about 18 a vector)
+   * - ``nqe_context``
+     - SQ and CQ context in six 64x28 macros
+     -
+   * - ``nqe_config``
+     - decodes configuration packets and reports events on ``ret_evt``
+     -
+   * - ``nqe_tx``
+     - outbound order between completion writes, MSI-X messages and entry reads
+     -
+
+Interface and pipeline registers add about 2,000 flops, for about 16,000 in
+all.
+
+SQ size, CQ binding and class are written to the context macros and, in the
+same configuration write, to flops. The arbiter and the doorbell checks need
+them for every queue in every cycle, which a single-ported macro cannot give.
+For the same reason each CQ keeps its free-slot count in flops.
+
+A tail doorbell is checked against the SQ size before the tail is written.
+The fetch scheduler then picks an enabled queue that has entries to read, no
+read open and at least two free slots. It requests the largest number of
+entries allowed by the limits in :doc:`interface` (Entry flow), tags the read
+with the queue number and keeps one record per queue (first slot and bytes
+requested). Each completion is placed by its byte count, and a slot becomes
+valid when both of its beats have arrived.
+
+A queue is eligible for a grant when the slot at its head is valid and its
+CQ has a free slot. The grant also needs a free tag and a back end with a
+credit whose command register is idle or sending its last beat. The CQ slot
+is taken at the grant, so that posting never waits on a full CQ and one full
+CQ cannot block other queues in the shared staging buffer. The granted slot
+is read as 512 bits into the dispatch register, the CID is replaced by the
+tag, and the command moves into the link's command register and leaves as
+four beats.
+
+A return packet's tag reads the tag map (SQ, CQ and CID). The poster reads
+the CQ context, takes the CQ tail, phase and SQ head from flops, builds the
+entry and advances the tail. The entry goes to ``nqe_tx`` through the staging
+buffer, or past it when staging is empty and the port is free. While staged,
+the entry carries its CQ number and slot in dword 1, which the engine always
+writes as zero. An admin Asynchronous Event Request gives its CQ slot back at
+dispatch, and its completion waits for a slot in a four-entry side buffer.
+The coalescer counts an entry when it leaves the block, so a message never
+passes the entry it announces.
+
+Firmware creates a queue by writing its context and then enabling it, which
+clears its pointers and slots. Context writes and enables are refused while a
+queue is enabled or draining. A disabled SQ stops fetching and drops its
+buffered entries, its dispatched commands complete normally, and the drain is
+reported on ``ret_evt`` once its open read has closed and none of its commands
+is outstanding. Events wait in an eight-entry queue, because ``ret_evt`` has
+no back-pressure.
+
+Memories
+--------
+
+Every macro is single-ported and sits behind its wrapper. Sizes are from the
+kit's LEF views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Wrapper
+     - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+     - Organization
+   * - prefetch buffer
+     - ``sram_64x256``
+     - fakeram7_64x256
+     - 8
+     - 33.250 x 46.800
+     - 12,448.8
+     - 4 banks of 2 side by side, one 512-bit entry per bank word
+   * - tag map
+     - ``sram_256x32``
+     - fakeram7_256x32
+     - 1
+     - 8.360 x 42.000
+     - 351.1
+     - tag to SQ, CQ and CID
+   * - completion staging
+     - ``sram_128x64``
+     - fakeram7_128x64
+     - 2
+     - 16.720 x 21.600
+     - 722.3
+     - 128 entries of 128 bits
+   * - MSI-X table
+     - ``sram_64x28``
+     - fakeram7_64x28
+     - 4
+     - 14.630 x 6.000
+     - 351.1
+     - address and data of 64 vectors (mask and pending bits in flops)
+   * - queue context
+     - ``sram_64x28``
+     - fakeram7_64x28
+     - 6
+     - 14.630 x 6.000
+     - 526.7
+     - 3 for SQ context, 3 for CQ context
+   * -
+     -
+     -
+     - 21
+     -
+     - 14,400.0
+     -
+
+Where a read and a write meet on one macro in a cycle, :doc:`interface`
+(Where requests meet) fixes which one waits. The macro models under ``rtl/``
+are the project's own, since the kit ships no model for these sizes.
+
+Pipelines and budgets
+---------------------
+
+=============================================  =========  =============
+Path                                           Bound      Plan
+=============================================  =========  =============
+doorbell accepted to entry read accepted       8 cycles   6 cycles
+completion accepted to entry write accepted    9 cycles   7 or 8 cycles
+grant loop                                     2 cycles   2 cycles
+bank read to dispatch register                 1 cycle    1 cycle
+=============================================  =========  =============
+
+Latency counts clock edges from the edge that accepts the input transfer to
+the edge that accepts the output, as in :doc:`interface` (Rate and latency).
+The tables give the edge at which each stage's register loads.
+
+Doorbell to entry read:
+
+====  ======================================================  ================
+Edge  Stage                                                   Unit
+====  ======================================================  ================
+0     beat accepted into the inbound register                 ``nqe_rx``
+1     offset decoded to a doorbell index                      ``nqe_rx``
+2     value checked against the SQ size, tail written         ``nqe_sq_state``
+3     queue selected, SQ context address into the macro       ``nqe_fetch``
+4     base read, address and entry count registered           ``nqe_fetch``
+5     ``pcie_tx`` output register loaded                      ``nqe_tx``
+6     request accepted
+====  ======================================================  ================
+
+Completion to entry write:
+
+====  ======================================================  ================
+Edge  Stage                                                   Unit
+====  ======================================================  ================
+0     packet accepted into the return register                ``nqe_poster``
+1     tag map read (SQ, CQ, CID)                              ``nqe_poster``
+2     CQ context read                                         ``nqe_context``
+3     CQ tail, phase and SQ head selected from flops          ``nqe_cq_state``
+4     entry built, CQ tail advanced                           ``nqe_poster``
+5     staging write, or bypass register                       ``nqe_poster``
+6     output register loaded (bypass), or staging read        ``nqe_tx``
+7     accepted (bypass), or output register loaded            ``nqe_tx``
+8     accepted (staged)
+====  ======================================================  ================
+
+The CQ tail and SQ head selection has a stage of its own because it is a
+64-way multiplexer behind the tag map's read delay.
+
+Grant loop. The first cycle selects. Eligibility of every SQ comes from flops
+(head slot valid, bound CQ free count non-zero, class), and the priority and
+round-robin logic registers one grant. The second cycle updates the head
+pointer, the slot valid bit, the CQ free count, the weighted round robin
+count, the round-robin pointer and the free-tag vector. The next select uses
+the updated state, so a grant can issue every second cycle. The arbiter sits
+in the west with the SQ state, and the grant register drives the bank
+address across up to 170 um to the prefetch macros.
+
+Bank read. The granted bank is read into the dispatch register in the next
+cycle. The dispatch register and read multiplexer sit in the centre band at
+the channel mouths.
+
+=================================================  ===============
+Bank read, slow corner (estimate)                  ps
+=================================================  ===============
+period less setup uncertainty                      1,078
+macro clock 25 ps early                            +25
+clock to ``rd_out``, 218 ps with 10% derate        -240
+channel and band wiring, up to 80 um               -80
+4:1 read multiplexer                               -60
+dispatch register setup                            -20
+slack                                              703
+=================================================  ===============
+
+Rate
+----
+
+Dispatch allows one command per 2 cycles and the target is one per 3 cycles
+(R = 1/3 per cycle) with every queue active. By Little's law the number of
+prefetch slots in use equals R times the time a slot is held, and the same
+holds for tags.
+
+A slot is held from the fetch decision until its entry is dispatched, which
+takes the host read latency L_h plus d_f = 16 cycles inside the engine
+(3 from fetch select to the request accepted, about 3 of outbound waiting,
+8 beats of delivery for 4 entries and 2 to grant). Each queue has one read
+open at a time, so with a mean of n entries per read only n of its 4 slots
+are usefully in flight. The rate holds while
+
+   R (L_h + d_f) ≤ n Q, that is L_h ≤ 3 n Q - 16.
+
+A tag is held from the grant until the entry is built, which takes the
+back-end turnaround L_b (first command beat to completion packet accepted)
+plus d_b = 8 cycles. The rate holds while R (L_b + d_b) ≤ 256, that is
+L_b ≤ 760, whatever the number of queue pairs.
+
+==========================================  =========  =========  ========
+Bound (cycles)                              Q = 64     Q = 40     Workload
+==========================================  =========  =========  ========
+host read latency, reads of 4 entries       752        464        300
+host read latency, reads of 2 entries       368        224        300
+back-end turnaround                         760        760        300
+least mean read size at L_h = 300           1.65       2.64
+==========================================  =========  =========  ========
+
+At 64 queue pairs the workload's 300 cycles lie inside the bound even when
+every read carries only the two entries that the fetch rule guarantees. At 40
+queue pairs the rate needs a mean of at least 2.64 entries per read, which
+the entry reads on ``pcie_tx`` in the workload run show.
+
+The back ends' credits are a further limit if a back end returns a credit
+only when the command completes. Eight links of 15 credits then hold 120
+commands, which bounds L_b to about 350 cycles. The workload assumes that a
+credit is returned when the back end takes the command off its link.
+
+Inbound, each command costs two beats of entry data and a quarter each of an
+SQ tail and a CQ head doorbell, 2.5 beats in all. Outbound it costs 1/n of a
+read request, one completion write and 1/k of a message, where k is
+completions per interrupt. With n at least 2 and k = 1 that is at most 2.5 beats, so at one
+command per 3 cycles each PCIe stream is at most 83% busy.
+
+Entry reads come last in the outbound order (:doc:`interface`, Outbound
+arbitration). While grants run at one per 2 cycles, completion writes and
+messages can fill ``pcie_tx`` for as long as the burst lasts, and reads wait
+behind them. d_f allows only a few cycles of such waiting, so the workload run
+is the check that the loop settles at the target rate.
+
+The workload run uses a host read latency of 300 cycles, a back-end
+turnaround of 300 cycles, an interrupt on every completion and a doorbell per
+four entries, over at least 2,000 commands with every queue active.
+
+Clocking, reset and test
+------------------------
+
+Clock
+~~~~~
+
+``clk`` carries ``core_clk`` in both modes, at 1.111 ns in ``func`` and 10 ns
+in ``shift``. It enters on the south edge at the southwest corner. The
+farthest sinks, the link 0 output registers at the northeast corner, are about
+430 um away, so the tree is built to a budget by level.
+
+=========================================================  ========  ================
+Level                                                      Length    Insertion (ps)
+=========================================================  ========  ================
+trunk to the die centre, M7 at double width and spacing    225 um    90
+three levels of four-way branching, SLVT buffers           190 um    120
+leaf driver, a clock gate or buffer of at most 32 flops              60
+leaf wiring and pin slew                                   15 um     40
+total, against a limit of 350                                        310
+=========================================================  ========  ================
+
+Clock gates are ``clock_gate`` instances, mapped to ICGx4 or larger, with the
+test enable on ``scan_en``. They sit at the leaf level and each drives at most
+32 flops, on each queue's SQ and CQ pointer groups and on the link command
+registers. Gated and free leaves are then at the same depth, which keeps skew
+under 80 ps. Port registers are ordinary leaves at the mean insertion delay,
+because the port budgets count from the mean clock arrival.
+
+The macro clock pins are hung on the register tree after it is built, about
+25 ps ahead of the flops. The fakeram Liberty asks for 50 ps of hold on every
+input at every corner, and a fast flop gives only 33 to 41 ps of clock to
+output, so the early clock saves most of the hold buffers on the 2,660 macro
+inputs (estimate). The read path pays the 25 ps.
+
+Reset
+~~~~~
+
+``rst_n`` enters a ``reset_sync``, which asserts asynchronously and releases
+after two flops, and its output then passes two plain flops. Assertion and
+release are therefore both timed from ``clk``, and no reset reaches the
+logic part-way through a cycle. The engine is in reset from the second rising
+edge after ``rst_n`` falls until the fourth rising edge after it rises. All flops
+outside ``reset_sync`` take the internal reset synchronously, so each of them
+has a scan twin. It is distributed as a timed net with a full cycle, and it is ORed
+into every clock gate's enable so that gated flops see edges during reset.
+Queue enable bits are not gated. Under ``scan_mode`` the reset follows
+``rst_n`` directly.
+
+Scan
+~~~~
+
+The flops are swapped for their scan twins after the floorplan, and the
+project's own script stitches 16 chains by location after global placement.
+The chains are balanced within one flop, at about 1,000 flops each (estimate).
+Shift runs in mode ``shift`` with ``scan_en`` and ``scan_mode`` high. The
+macros are not on the chains. ``scan_out`` is tied low in the RTL until
+stitching.
+
+Floorplan
+---------
+
+Die and core
+~~~~~~~~~~~~
+
+The die is about twice as wide as tall and is sized at 54% utilization of
+cells and macros over the core. ``flow/die.tcl`` computes it from the
+synthesized netlist, so the figures below are the plan that the first
+synthesis replaces.
+
+==========================================================  ==================
+Quantity                                                    Value
+==========================================================  ==================
+macros, from the LEF sizes                                  14,400 um2
+16,000 scan flops (SDFHx1, 1.35 x 0.27 um)                  5,832 um2
+34,000 other cells at about 0.1 um2                         3,400 um2
+cell area                                                   9,200 um2
+core area, (9,200 + 14,400) / 0.54                          43,700 um2
+core height, (43,700 x 0.5)^1/2 on 0.27 um rows (547 rows)  147.69 um
+core width, 43,700 / 147.69 on 0.054 um sites               295.92 um
+die, core plus five rows (1.35 um) each side                298.62 x 150.39 um
+after hold, clock and repair cells (about 7,000, 560 um2)   55% utilization
+==========================================================  ==================
+
+Regions
+~~~~~~~
+
+The regions follow the data flow from west to east. Coordinates are in um
+from the die origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - west, south part
+     - x 1.4 to 83
+     - inbound PCIe registers, ``nqe_rx``, SQ state, fetch scheduler, arbiter, SQ context macros at the bottom edge
+   * - west, north part
+     - x 1.4 to 83, under the return-link pins
+     - outbound PCIe registers, ``nqe_tx``, poster, CQ state, coalescer, staging and CQ context macros, MSI-X macros, the low-density area kept for the coalescing-disable ECO
+   * - bank rows
+     - x 85.2 to 252.9, flush with the top and bottom core edges
+     - the eight prefetch macros, two banks a row
+   * - centre band
+     - x 85.2 to 252.9, y 48.2 to 102.2
+     - tag map at the west end, bank write registers, read multiplexer, dispatch register, free-tag vector
+   * - east
+     - x 252.9 to 297.3
+     - link command registers and serializers, output registers at the edge, link 0 at the north end
+
+The east region is 15% of the core width. The band height is the core height
+less two macro rows, 147.69 - 2 x 46.8 = 54.09 um, which holds the 42 um tag
+map with its halos.
+
+Pin channels
+~~~~~~~~~~~~
+
+Every signal pin of the 64x256 macro is on one edge, on M4. Each bank places
+its two macros with these edges facing across a channel, and every pin must
+leave through the channel's mouth on the band side.
+
+==================================================================  ==========
+Quantity                                                            Value
+==================================================================  ==========
+pins per channel, 2 x 521 (clock included)                          1,042
+vertical tracks per um, 1/0.036 (M3) + 1/0.048 (M5) + 1/0.064 (M7)  64.24
+channel width, 1,042 / 64.24, on the site grid                      16.254 um
+tracks taken by M5 and M7 straps in the channel                     about 54
+bank width, 2 x 33.25 + 16.254                                      82.754 um
+row width, two banks and two 1.08 um halos                          167.668 um
+==================================================================  ==========
+
+The straps leave about 990 tracks inside the channel for 1,042 pins. The
+remaining signals leave over the macros on M5 and M7, because the fakeram
+views obstruct only M1 to M4. The channel holds cells at no more than 30%
+density, and a 3 um soft blockage at each mouth keeps the area for the hold
+buffers of the bank inputs.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Macros are placed by ``flow/macros.tcl``, found by instance name, on the
+manufacturing grid and with a 1.08 um halo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Orientation
+   * - banks 0 and 1 (``u_bank_*_lo``, ``u_bank_*_hi``)
+     - north row, bank 0 to the west
+     - low half MY, high half R0, pins facing the channel
+   * - banks 2 and 3
+     - south row, bank 2 to the west
+     - low half R180, high half MX, so that the data pins are at the mouth
+   * - tag map
+     - west end of the band, centred
+     - MY, pins facing east
+   * - staging 0 and 1, then CQ context 0 to 2
+     - stacked down from the top edge against the bank rows
+     - R0, pins facing west
+   * - SQ context 0 to 2
+     - stacked up from the bottom edge in the same column
+     - R0, pins facing west
+   * - MSI-X 0 to 3
+     - stacked down from the top edge, 30% into the west region
+     - MY, pins facing east to the coalescer
+
+A 12 um strip east of the MSI-X macros is held at 35% density for the
+coalescing-disable ECO.
+
+Pins
+~~~~
+
+``flow/pins.tcl`` spreads each group evenly along its edge, 2 um in from the
+corners, with every pin on a track of its layer. On the east and west edges
+the pins alternate between M4 and M6.
+
+=====  ==============================  =====  ===========  ======  =========  =======================
+Edge   Ports                           Pins   Length (um)  Layers  Step (um)  Same-layer pitch
+=====  ==============================  =====  ===========  ======  =========  =======================
+west   ``pcie_*``                      777    146.4        M4, M6  0.188      7.8 M4 or 5.9 M6 tracks
+east   ``be_*``                        1,056  146.4        M4, M6  0.139      5.8 M4 or 4.3 M6 tracks
+north  ``ret_*``                       83     93.6         M5      1.13       23 tracks
+south  ``clk``, ``rst_n``, ``scan_*``  36     298.6        M5      in groups
+=====  ==============================  =====  ===========  ======  =========  =======================
+
+At two tracks per pin an east or west edge holds 1,524 pins on M4 and 1,143 on
+M6, so the east edge is 40% full and the west 29%.
+
+Pin order is given below. Each bus runs from its highest bit unless the table
+says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Order
+   * - west, south to north
+     - ``pcie_rx_valid``, ``pcie_rx_ready``, ``pcie_rx_sop``, ``pcie_rx_eop``, ``pcie_rx_hdr``, ``pcie_rx_data``, the same six for ``pcie_tx``, then ``pcie_engine_up``
+   * - east, south to north
+     - link 7 to link 0, each as ``be_link_up[n]``, ``be_cmd_credit[n]``, ``be_cmd_sop[n]``, ``be_cmd_valid[n]``, then ``be_cmd_data`` from bit 128n up to bit 128n + 127
+   * - north, west to east, from x = 2 um to 32% of the die width
+     - ``ret_valid``, ``ret_ready``, ``ret_data``, ``ret_evt_valid``, ``ret_evt_data``
+   * - south, west to east
+     - ``clk``, ``rst_n``, ``scan_mode`` and ``scan_en`` within the first 5 um, then ``scan_in[n]`` and ``scan_out[n]`` as a pair centred under the n-th sixteenth of the width
+
+Port timing
+~~~~~~~~~~~
+
+Budgets count from the mean clock arrival. Inside the block a path has the
+period less the outside budget and the 33 ps setup uncertainty.
+
+==========  =====  ===============  ==============  =================================================
+Ports       Edge   Outside (ps)     Inside (ps)     Planned path inside
+==========  =====  ===============  ==============  =================================================
+``pcie_*``  west   450              628             edge registers, ``pcie_tx_ready`` enabling about 390 output flops
+``be_*``    east   610              468             edge registers, no logic between register and pin
+``ret_*``   north  555              523             edge registers beside the poster
+``scan_*``  south  278 (25%)        800             ``scan_en`` fans out to every flop and clock gate
+==========  =====  ===============  ==============  =================================================
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, straps on M5 to M9 and supply pins on M9. The
+macro grids drop from the M5 straps onto the fakeram M4 supply bars. Signals
+route on M2 to M7. Static IR drop is held to 2.5% per rail with 2.0 mW for
+each 64x256 macro and 0.6 mW for each smaller one added to the Liberty power.

@@ -1,6 +1,7 @@
 {
   "top": "nqe",
   "files": [
+    "rtl/nqe_pkg.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_64x256.sv",
@@ -23,24 +24,55 @@
     "rtl/nqe.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "nqe_tb",
-    "files": ["tb/nqe_tb.sv"],
+    "files": [
+      "tb/nqe_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/nqe_model.py",
-  "macros": ["fakeram7_64x256", "fakeram7_256x32", "fakeram7_128x64", "fakeram7_64x28"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_256x32",
+    "fakeram7_128x64",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/nqe_func.sdc", "constraints/nqe_shift.sdc"]},
-  "goal": {"figure": "bench_cycles_per_command", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "NVM Express Base Specification 2.4, queue model and completion queue entry",
-    "NVMe over PCIe Transport Specification 1.4, sections 3.1.2 and 3.4"
-  ]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/nqe_func.sdc",
+      "constraints/nqe_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_command",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "NVM Express Base Specification 2.4, queue model and completion queue entry",
+      "NVMe over PCIe Transport Specification 1.4, sections 3.1.2 and 3.4"
+    ]
+  }
 }

@@ -317,7 +317,8 @@ head holds a valid entry, and its bound completion queue has a free slot.
 A grant also needs a free tag and a back end that has a credit and whose
 command register is idle or sends its last beat in the cycle the command moves
 in. The grant takes one CQ slot from the free count, so that posting never
-waits for room. A grant can issue every second cycle.
+waits for room. A grant can issue every second cycle, and one queue can be
+granted at most every third cycle.
 
 Queues are served in this order:
 
@@ -424,8 +425,6 @@ outcome is fixed. Nothing is lost, and the later request only waits.
      - the write goes first, the completion waits one cycle (``ret_ready`` may fall)
    * - staging write and staging read
      - the write goes first, the read toward ``pcie_tx`` waits
-   * - CQ head doorbell and completion reading one CQ context
-     - the doorbell goes first, the completion waits one cycle
    * - configuration write and any read of a context memory
      - the write goes first
    * - MSI-X table write and message build

@@ -1,0 +1,416 @@
+module nqe_sq_state
+  import nqe_pkg::*;
+#(
+  parameter int QUEUE_PAIRS = 64
+) (
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic                          scan_en,
+
+  input  logic                          context_write,
+  input  logic                          context_cq,
+  input  logic                          context_attributes,
+  input  logic [5:0]                    context_queue,
+  input  logic [19:0]                   context_value,
+  input  logic                          queue_enable,
+  input  logic                          queue_disable,
+  input  logic                          queue_cq,
+  input  logic [5:0]                    queue_number,
+  input  logic [QUEUE_PAIRS-1:0]        cq_enabled,
+
+  input  logic                          tail_doorbell_valid,
+  input  logic [5:0]                    doorbell_queue,
+  input  logic [11:0]                   doorbell_value,
+
+  input  logic                          arrival_valid,
+  input  logic [5:0]                    arrival_queue,
+  input  logic                          read_error_valid,
+  input  logic [5:0]                    read_error_queue,
+  input  logic [2:0]                    read_error_status,
+
+  input  logic [QUEUE_PAIRS-1:0]        fetch_hold,
+  input  logic                          issue_valid,
+  input  logic [5:0]                    issue_queue,
+  input  logic [2:0]                    issue_entries,
+
+  input  logic                          grant_valid,
+  input  logic [5:0]                    grant_queue,
+  input  logic                          grant_fire,
+  output logic [5:0]                    grant_cq,
+
+  input  logic                          loss_valid,
+  input  logic [5:0]                    loss_cq,
+  input  logic                          refresh_valid,
+  input  logic [5:0]                    refresh_cq,
+  input  logic                          refresh_room,
+  input  logic [QUEUE_PAIRS-1:0]        cq_room,
+  output logic                          refresh_request,
+  output logic [5:0]                    refresh_request_cq,
+
+  input  logic                          complete_valid,
+  input  logic [5:0]                    complete_queue,
+
+  output logic [QUEUE_PAIRS-1:0]        sq_enabled,
+  output logic [QUEUE_PAIRS-1:0]        sq_draining,
+  output logic [QUEUE_PAIRS-1:0]        sq_cq_enabled,
+  output logic [QUEUE_PAIRS-1:0]        cq_bound,
+  output logic [QUEUE_PAIRS-1:0]        fetch_eligible,
+  output logic [QUEUE_PAIRS-1:0]        dispatch_eligible,
+  output logic [QUEUE_PAIRS-1:0]        read_open,
+  output logic [QUEUE_PAIRS-1:0][1:0]   read_slot,
+  output logic [QUEUE_PAIRS-1:0][1:0]   head_slot,
+  output logic [QUEUE_PAIRS-1:0][1:0]   queue_class,
+  output logic [QUEUE_PAIRS-1:0][2:0]   slots_used,
+  output logic [QUEUE_PAIRS-1:0][11:0]  tail_pointer,
+  output logic [QUEUE_PAIRS-1:0][11:0]  fetch_pointer,
+  output logic [QUEUE_PAIRS-1:0][11:0]  head_pointer,
+
+  output logic                          event_valid,
+  output logic [15:0]                   event_data
+);
+
+  logic [QUEUE_PAIRS-1:0][11:0] queue_size;
+  logic [QUEUE_PAIRS-1:0][5:0]  binding;
+  logic [QUEUE_PAIRS-1:0]       drained;
+  logic [QUEUE_PAIRS-1:0][6:0]  bound_count;
+
+  logic        tail_ok;
+  logic        tail_error;
+  logic [11:0] arrival_next;
+  logic [11:0] head_next;
+  logic        sq_enable;
+  logic        sq_disable;
+  logic        attribute_write;
+  logic [5:0]  enable_cq;
+  logic        enable_room;
+  logic        drain_found;
+  logic [5:0]  drain_queue;
+  logic        drain_report;
+  logic [5:0]  drain_cq;
+
+  // shared checks and pointer increments
+  assign tail_ok    = doorbell_value <= queue_size[doorbell_queue];
+  assign tail_error = tail_doorbell_valid && !tail_ok;
+
+  assign arrival_next = fetch_pointer[arrival_queue] == queue_size[arrival_queue] ? 12'd0 : fetch_pointer[arrival_queue] + 12'd1;
+  assign head_next    = head_pointer[grant_queue] == queue_size[grant_queue] ? 12'd0 : head_pointer[grant_queue] + 12'd1;
+
+  assign grant_cq = binding[grant_queue];
+
+  assign sq_enable       = queue_enable && !queue_cq;
+  assign sq_disable      = queue_disable && !queue_cq;
+  assign attribute_write = context_write && !context_cq && context_attributes;
+  assign enable_cq       = binding[queue_number];
+  assign enable_room     = cq_room[enable_cq];
+
+  // a new SQ may find its CQ's room flag masked, so a refresh follows the enable
+  assign refresh_request    = sq_enable;
+  assign refresh_request_cq = enable_cq;
+
+  // one drained queue reported per cycle
+  assign {drain_found, drain_queue} = lowest_set_64(64'(drained));
+
+  assign drain_report = drain_found && !tail_error && !read_error_valid;
+  assign drain_cq     = binding[drain_queue];
+
+  for (genvar q = 0; q < QUEUE_PAIRS; q++) begin : queue
+    logic        doorbell_hit;
+    logic        arrival_hit;
+    logic        error_hit;
+    logic        issue_hit;
+    logic        grant_hit;
+    logic        fire_hit;
+    logic        complete_hit;
+    logic        enable_hit;
+    logic        disable_hit;
+    logic        attribute_hit;
+    logic        loss_hit;
+    logic        refresh_hit;
+    logic        cq_event_hit;
+    logic        tail_enable;
+    logic        fetch_enable;
+    logic        head_enable;
+    logic        attribute_enable;
+    logic        slot_enable;
+    logic        command_enable;
+    logic        tail_clock;
+    logic        fetch_clock;
+    logic        head_clock;
+    logic        attribute_clock;
+    logic        slot_clock;
+    logic        command_clock;
+    logic [2:0]  used_next;
+    logic [1:0]  fill_slot;
+    logic        head_valid;
+    logic [11:0] tail;
+    logic [11:0] fetch;
+    logic [11:0] head;
+    logic [11:0] size;
+    logic [5:0]  cq;
+    logic [1:0]  class_bits;
+    logic [1:0]  first_slot;
+    logic [2:0]  used;
+    logic [3:0]  valid;
+    logic [1:0]  next_slot;
+    logic [2:0]  remaining;
+    logic        open;
+    logic        failed;
+    logic [8:0]  commands;
+    logic        enabled;
+    logic        draining;
+    logic        cq_on;
+    logic        room;
+    logic        fetch_ok;
+    logic        dispatch_ok;
+
+    assign doorbell_hit  = tail_doorbell_valid && tail_ok && doorbell_queue == 6'(q);
+    assign arrival_hit   = arrival_valid && arrival_queue == 6'(q);
+    assign error_hit     = read_error_valid && read_error_queue == 6'(q);
+    assign issue_hit     = issue_valid && issue_queue == 6'(q);
+    assign grant_hit     = grant_valid && grant_queue == 6'(q);
+    assign fire_hit      = grant_fire && grant_hit;
+    assign complete_hit  = complete_valid && complete_queue == 6'(q);
+    assign enable_hit    = sq_enable && queue_number == 6'(q);
+    assign disable_hit   = sq_disable && queue_number == 6'(q);
+    assign attribute_hit = attribute_write && context_queue == 6'(q);
+    assign loss_hit      = loss_valid && cq == loss_cq;
+    assign refresh_hit   = refresh_valid && cq == refresh_cq;
+    assign cq_event_hit  = queue_cq && queue_number == cq;
+
+    // pointers and attributes, each field behind its own gate
+    assign tail_enable      = doorbell_hit || enable_hit || reset;
+    assign fetch_enable     = arrival_hit || enable_hit || reset;
+    assign head_enable      = fire_hit || enable_hit || reset;
+    assign attribute_enable = attribute_hit || reset;
+
+    clock_gate u_gate_tail (
+      .clk         (clk),
+      .enable      (tail_enable),
+      .test_enable (scan_en),
+      .gated_clk   (tail_clock)
+    );
+
+    clock_gate u_gate_fetch (
+      .clk         (clk),
+      .enable      (fetch_enable),
+      .test_enable (scan_en),
+      .gated_clk   (fetch_clock)
+    );
+
+    clock_gate u_gate_head (
+      .clk         (clk),
+      .enable      (head_enable),
+      .test_enable (scan_en),
+      .gated_clk   (head_clock)
+    );
+
+    clock_gate u_gate_attributes (
+      .clk         (clk),
+      .enable      (attribute_enable),
+      .test_enable (scan_en),
+      .gated_clk   (attribute_clock)
+    );
+
+    always_ff @(posedge tail_clock) begin
+      tail <= enable_hit ? 12'd0 : doorbell_value;
+    end
+
+    always_ff @(posedge fetch_clock) begin
+      fetch <= enable_hit ? 12'd0 : arrival_next;
+    end
+
+    always_ff @(posedge head_clock) begin
+      head <= enable_hit ? 12'd0 : head_next;
+    end
+
+    always_ff @(posedge attribute_clock) begin
+      size       <= context_value[11:0];
+      cq         <= context_value[17:12];
+      class_bits <= context_value[19:18];
+    end
+
+    // slots, open read and commands at the back ends
+    assign slot_enable    = arrival_hit || error_hit || issue_hit || fire_hit || enable_hit || disable_hit || reset;
+    assign command_enable = fire_hit != complete_hit || enable_hit || reset;
+
+    clock_gate u_gate_slot (
+      .clk         (clk),
+      .enable      (slot_enable),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    clock_gate u_gate_command (
+      .clk         (clk),
+      .enable      (command_enable),
+      .test_enable (scan_en),
+      .gated_clk   (command_clock)
+    );
+
+    always_ff @(posedge command_clock) begin
+      if (enable_hit) begin
+        commands <= 9'd0;
+      end else if (fire_hit) begin
+        commands <= commands + 9'd1;
+      end else begin
+        commands <= commands - 9'd1;
+      end
+    end
+
+    assign fill_slot = first_slot + 2'(used);
+
+    always_comb begin
+      used_next = used;
+      if (issue_hit) begin
+        used_next = used_next + issue_entries;
+      end
+      if (fire_hit) begin
+        used_next = used_next - 3'd1;
+      end
+      if (error_hit) begin
+        used_next = used_next - remaining;
+      end
+    end
+
+    always_ff @(posedge slot_clock) begin
+      if (reset) begin
+        open   <= 1'b0;
+        failed <= 1'b0;
+      end else if (enable_hit) begin
+        failed     <= 1'b0;
+        first_slot <= 2'd0;
+        used       <= 3'd0;
+        valid      <= 4'd0;
+      end else begin
+        used <= used_next;
+        if (fire_hit) begin
+          first_slot <= first_slot + 2'd1;
+        end
+        if (disable_hit) begin
+          valid <= 4'd0;
+        end else begin
+          for (int s = 0; s < 4; s++) begin
+            if (fire_hit && first_slot == 2'(s)) begin
+              valid[s] <= 1'b0;
+            end else if (arrival_hit && enabled && next_slot == 2'(s)) begin
+              valid[s] <= 1'b1;
+            end
+          end
+        end
+        if (issue_hit) begin
+          open      <= 1'b1;
+          next_slot <= fill_slot;
+          remaining <= issue_entries;
+        end else if (arrival_hit) begin
+          open      <= remaining != 3'd1;
+          next_slot <= next_slot + 2'd1;
+          remaining <= remaining - 3'd1;
+        end else if (error_hit) begin
+          open   <= 1'b0;
+          failed <= 1'b1;
+        end
+      end
+    end
+
+    // queue state and eligibility, not gated
+    assign head_valid = valid[first_slot];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        enabled     <= 1'b0;
+        draining    <= 1'b0;
+        cq_on       <= 1'b0;
+        room        <= 1'b0;
+        fetch_ok    <= 1'b0;
+        dispatch_ok <= 1'b0;
+      end else begin
+        if (enable_hit) begin
+          enabled <= 1'b1;
+        end else if (disable_hit) begin
+          enabled  <= 1'b0;
+          draining <= 1'b1;
+        end else if (drain_report && drain_queue == 6'(q)) begin
+          draining <= 1'b0;
+        end
+
+        if (attribute_hit) begin
+          cq_on <= cq_enabled[context_value[17:12]];
+        end else if (cq_event_hit && queue_enable) begin
+          cq_on <= 1'b1;
+        end else if (cq_event_hit && queue_disable) begin
+          cq_on <= 1'b0;
+        end
+
+        if (loss_hit) begin
+          room <= 1'b0;
+        end else if (enable_hit) begin
+          room <= enable_room;
+        end else if (refresh_hit) begin
+          room <= refresh_room;
+        end
+
+        fetch_ok <= enabled && !failed && !open && tail != fetch && used <= 3'd2
+                    && !fetch_hold[q] && !disable_hit;
+
+        // a queue in the grant register is held out until its own update lands
+        dispatch_ok <= enabled && head_valid && room && !loss_hit && !grant_hit && !disable_hit;
+      end
+    end
+
+    assign tail_pointer[q]      = tail;
+    assign fetch_pointer[q]     = fetch;
+    assign head_pointer[q]      = head;
+    assign queue_size[q]        = size;
+    assign binding[q]           = cq;
+    assign queue_class[q]       = class_bits;
+    assign head_slot[q]         = first_slot;
+    assign slots_used[q]        = used;
+    assign read_open[q]         = open;
+    assign read_slot[q]         = next_slot;
+    assign sq_enabled[q]        = enabled;
+    assign sq_draining[q]       = draining;
+    assign sq_cq_enabled[q]     = cq_on;
+    assign fetch_eligible[q]    = fetch_ok;
+    assign dispatch_eligible[q] = dispatch_ok;
+    assign drained[q]           = draining && !open && commands == 9'd0;
+  end
+
+  // SQs that hold each CQ, for the CQ disable check
+  for (genvar c = 0; c < QUEUE_PAIRS; c++) begin : completion_queue
+    logic increment;
+    logic decrement;
+
+    assign increment = sq_enable && enable_cq == 6'(c);
+    assign decrement = drain_report && drain_cq == 6'(c);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        bound_count[c] <= 7'd0;
+      end else if (increment != decrement) begin
+        bound_count[c] <= increment ? bound_count[c] + 7'd1 : bound_count[c] - 7'd1;
+      end
+    end
+
+    assign cq_bound[c] = bound_count[c] != 7'd0;
+  end
+
+  // events
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_valid <= 1'b0;
+    end else begin
+      event_valid <= tail_error || read_error_valid || drain_report;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tail_error) begin
+      event_data <= {4'd2, 4'd0, 1'b0, doorbell_queue, 1'b0};
+    end else if (read_error_valid) begin
+      event_data <= {4'd5, 1'b0, read_error_status, 2'd0, read_error_queue};
+    end else begin
+      event_data <= {4'd3, 6'd0, drain_queue};
+    end
+  end
+
+endmodule

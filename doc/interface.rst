@@ -23,7 +23,7 @@ Parameters
      - Value
      - Meaning
    * - ``QUEUE_PAIRS``
-     - 64 (40 to 64)
+     - 40
      - submission and completion queues, each numbered 0 to ``QUEUE_PAIRS`` - 1; queue 0 is the admin queue
    * - vectors
      - ``QUEUE_PAIRS``

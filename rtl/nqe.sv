@@ -1,5 +1,5 @@
 module nqe #(
-  parameter int QUEUE_PAIRS = 64
+  parameter int QUEUE_PAIRS = 40
 ) (
   input  logic          clk,
   input  logic          rst_n,

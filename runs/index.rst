@@ -1,0 +1,41 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is at
+the slow corner (SS, 0.63 V, 100 C) with 5% derates and 33 ps setup
+uncertainty unless a record says otherwise. Figures that rest on the fakeram
+views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - r01
+     - synthesis, QUEUE_PAIRS = 64
+     -
+     -
+     -
+     -
+     -
+     - 112,441
+     - 28,242
+     - :doc:`r01_trial_synthesis`
+   * - r02
+     - synthesis, QUEUE_PAIRS = 40
+     -
+     -
+     -
+     -
+     -
+     - 84,100
+     - 24,695
+     - :doc:`r01_trial_synthesis`

@@ -39,13 +39,25 @@
   "bench": {
     "top": "nqe_tb",
     "files": [
+      "tb/nqe_tb_pkg.sv",
       "tb/nqe_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=wrap",
+      "+test=arbitration",
+      "+test=interrupts",
+      "+test=reset",
+      "+test=config",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=aer"
     ]
   },
   "spec": "doc/interface.rst",

@@ -599,13 +599,15 @@ cycles after its cause.
 Reset
 -----
 
-``rst_n`` is asserted asynchronously and released synchronously. The engine is
-in reset from the second rising edge of ``clk`` after ``rst_n`` falls until the
-fourth rising edge after it rises. In reset every valid output,
-``pcie_rx_ready``, ``ret_ready``, ``pcie_engine_up`` and ``be_link_up`` are low,
-so no port accepts a transfer. ``pcie_engine_up`` and ``be_link_up`` rise
-together with the two ready outputs when reset ends, and a transfer offered in
-that first cycle is accepted as usual.
+``rst_n`` is asserted asynchronously and released synchronously. The internal
+reset is asserted from the second rising edge of ``clk`` after ``rst_n`` falls
+until the fourth rising edge after it rises. The outputs are registered, so
+they follow one edge later: every valid output, ``pcie_rx_ready``,
+``ret_ready``, ``pcie_engine_up`` and ``be_link_up`` are low from the third
+rising edge after ``rst_n`` falls until the fifth rising edge after it rises,
+and no port accepts a transfer in that time. ``pcie_engine_up`` and
+``be_link_up`` rise together with the two ready outputs, and a transfer or
+credit pulse offered in that first cycle is accepted as usual.
 
 A reset disables every queue, frees every tag and clears every credit, open
 read and setting. It leaves the context and MSI-X table memories as they were,

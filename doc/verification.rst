@@ -1,0 +1,209 @@
+Verification
+============
+
+The top-level testbench drives ``nqe`` only through its ports and checks every
+output against :doc:`interface`. It was written from that specification and
+not from the RTL. The bench is ``tb/nqe_tb.sv`` (top module ``nqe_tb``,
+instance ``dut``), with shared types and entry contents in
+``tb/nqe_tb_pkg.sv`` and the runs in ``tb/nqe_tb_runs.svh``. It is built with
+Verilator (``--binary --timing``) with ``tb`` on the include path, and it
+needs no data files.
+
+Each run is chosen with ``+test=NAME``. ``+seed=N`` changes the random choices
+(1 by default), ``+period_ns=P`` sets the clock period, and ``+trace=N``
+prints the ports in each of the first N cycles. A run ends with
+``BENCH PASS`` only when no check failed. A watchdog ends a run that exceeds
+its cycle budget, and a wait for the engine to go idle fails after a set
+number of cycles.
+
+Bench structure
+---------------
+
+All models run in one process at the rising edge of ``clk``. They sample the
+outputs as they were before the edge and set the inputs for the next cycle,
+so that the bench and the engine see the same handshakes. The scenario of each
+run works at the falling edge and only queues requests for the models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Model
+     - Behaviour
+   * - host
+     - Keeps SQs and CQs at page-aligned bases above 4 GiB. Dword 1 of every entry holds the queue, a generation that changes when the queue is created again, and the entry index, and the other dwords are derived from them. The command identifier is the index times an odd constant plus a queue term, so it is unique among the entries outstanding on a queue. The host rings a tail doorbell per four entries, or earlier when it has no more entries to post or the SQ is full, and it takes SQ room from the SQHD of the entries it has received. It consumes completion entries as they are written and rings the CQ head doorbell per four entries, or after a flush interval.
+   * - transaction layer
+     - Answers each entry read after the run's latency with CplD packets of two beats per entry, split at random 64-byte boundaries (or at every entry) and interleaved with the packets of other reads, never beat by beat. A read can be answered with an error Cpl after a chosen number of entries. Reads are dropped when ``pcie_engine_up`` falls. ``pcie_tx_ready`` stalls at random and ``pcie_rx_valid`` has random gaps between packets and, in one run, inside them.
+   * - back ends
+     - Eight links of 15 credits each. Credits are returned by one-cycle pulses with at least one low cycle between them, only while ``be_link_up`` is high, one after each command is taken and the full count after the link rises. Each command is answered on the return link after the run's turnaround with a chosen status and dword 0. A link can hold its credits, and all links can hold their completions.
+   * - firmware and return link
+     - Sends configuration packets with random bits in the unused fields, merged at random with the back-end completions and with random gaps on ``ret_valid``.
+   * - MSI-X host
+     - Writes the table through ``pcie_rx`` with a distinct address and data for every vector (address low bits 1:0 set at random, vector control bits 31:1 random) and matches every message to its vector.
+
+Checks made in every run
+------------------------
+
+The bench keeps its own copy of every queue, tag, credit, setting and vector
+as the engine should hold them, updated at the cycle each transfer is
+accepted. The checks are:
+
+- Reset: from the second rising edge after ``rst_n`` falls until the fourth
+  after it rises, every valid output, both readies, ``pcie_engine_up`` and
+  ``be_link_up`` are low while the bench offers transfers on every input. Out
+  of reset, both link outputs are high.
+- ``pcie_rx_ready`` is high out of reset except in the cycle after an MSI-X
+  table write. ``ret_ready`` is low in the two cycles after an SQ attributes,
+  CQ attributes or queue control packet, and high whenever no completion has
+  been accepted for 16 cycles and none is waiting to be written.
+- ``pcie_tx``: one beat per packet with both ``sop`` and ``eop``, the packet
+  held until accepted, byte enables ``Fh`` and reserved header bits zero.
+- Entry reads: tag equal to the queue, the queue enabled and not stopped by a
+  read error, one read open per queue, address equal to the base plus 64 times
+  the next fetch index so that reads of a queue are in order and contiguous,
+  1 to 4 entries, never past the tail, the queue's end, the next 4 KiB
+  boundary or the Max Read Request Size, and zero data. Where a run rings a
+  doorbell on a quiet queue, the entry count must be exactly the least of the
+  limits in :doc:`interface` (Entry flow).
+- Commands: four beats on consecutive cycles with ``sop`` on the first only,
+  sent against a credit, from an enabled queue, in queue order, not before
+  the entry was read, equal to the host's entry with the command identifier
+  replaced by ``{8'h00, tag}``, with a tag not already outstanding. A grant
+  may not leave a CQ with more entries owed than its size.
+- Completion entries: written at the CQ's next tail slot with the expected
+  phase, dword 1 zero, the SQ identifier, command identifier, status and
+  dword 0 of a command whose back-end completion was accepted, in the order
+  those completions were accepted (Asynchronous Event Requests aside), never
+  overfilling the CQ. SQHD must be a head the engine could have had: past the
+  completed command, not behind an earlier SQHD of the queue, and not past
+  the entries read.
+- MSI-X messages: only to a programmed vector, never while the vector or the
+  function is masked, never before an entry that triggers them, and after
+  every trigger a message within 4,000 cycles. A pending vector triggers when
+  both masks clear.
+- Events: every event must be expected, and every expected event must arrive
+  within 200 cycles (drain events within 400 cycles of the drain conditions
+  holding in the bench). Detail bits that :doc:`interface` leaves undefined
+  are not compared.
+- At the end of a run every posted command has been completed and written,
+  every CQ head rung, every read closed, every expected message sent, and the
+  engine stays quiet for 64 cycles.
+
+Runs
+----
+
+The finding numbers refer to the first table of :doc:`design_review`, and
+"second reading" to its second table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 36 12
+
+   * - Run
+     - Stimulus
+     - Cases checked beyond the common checks
+     - Findings
+   * - ``workload``
+     - All 40 queue pairs, SQs of 64 entries, 30 CQs (SQs 30 to 39 share CQs 1 to 10), all classes, interrupts on every completion with THR 0, host read latency 300 cycles, back-end turnaround 300 cycles, a doorbell per four entries, 52 commands per queue (2,080 in all).
+     - Rate, outbound and inbound occupancy.
+     - 1, 5, 6
+   * - ``latency``
+     - 24 single reads of 1 to 3 entries on nine quiet queues, ``pcie_tx_ready`` held high, latency 24 and turnaround 30 cycles.
+     - Exact entry counts, back ends used in round-robin order, latency figures.
+     -
+   * - ``wrap``
+     - QSIZE 1 admin and I/O queue pairs wrapping several times, a QSIZE 4095 SQ and CQ each taking 4,100 and more entries, completions split at every entry and interleaved, then fetch indexes 61 to 63 and 126 to 127 on a 128-entry SQ with Max Read Request Sizes of 256 and 128 bytes.
+     - Phase inversion on every wrap, both large queues wrapped, exact read lengths at 4 KiB boundaries and at the queue's end.
+     - 1, 2
+   * - ``arbitration``
+     - Admin, two urgent, five high, three medium and three low queues with 14 commands each (HPW 2, MPW 1, LPW 0, later 0, 2, 1), all buffers filled before one credit at a time is given on a rotating link, 64 cycles apart. Two high SQs share a CQ of QSIZE 3 that the host does not consume until 120 grants have passed.
+     - Every grant equals the prediction of :doc:`interface` (Dispatch): admin first, urgent next, weighted round robin by class, round robin inside a class, no grant to a queue whose CQ is full. Weight changes take effect at the next round. The grant shares therefore match the weights exactly, with no tolerance.
+     - 4
+   * - ``interrupts``
+     - THR 3 with spaced single commands, the admin CQ, a CQ sharing a vector, TIME 3 with TICK 40, a masked vector whose table entry changes before unmasking, the function mask, a CQ with interrupts disabled, then THR 1 on seven queues at once.
+     - Exact message counts per vector in each phase, the timer message within (TIME - 1) x TICK to TIME x TICK cycles plus 200, the pending message sent once on unmask with the new table entry.
+     -
+   * - ``reset``
+     - 16 queues in traffic with DSTRD 1, a Max Read Request Size of 128 bytes and THR 1, reset for 7 cycles with reads and commands in flight, then a doorbell, a credit pulse on link 0 and an invalid return-link packet in the first cycle out of reset. The back-end completions of up to 12 commands sent before the reset are then returned. Queues are created again without rewriting the MSI-X table.
+     - No transfer accepted in reset, all three first-cycle transfers accepted in that cycle, one event each for the doorbell and the packet, code 6 for each stale completion, settings back to reset values (stride 4, reads of four entries), the first command on link 0 alone, masks set and pending messages sent with the kept table entries after unmasking.
+     - 8, second reading 1
+   * - ``config``
+     - 23 queues in traffic (latency 80, turnaround 120). An SQ is enabled before its CQ, a queue that is not enabled is disabled, SQ 5 is disabled with a read open and commands outstanding, followed by attribute, base, enable and disable packets to it and a disable of its CQ. After the drains the queues are created again with new sizes and bases. Writes to live queues, a quiet disable of SQ 9 and weight and coalescing changes in flight follow.
+     - Every refusal (code 7) and drain (codes 3 and 4) as :doc:`interface` (Queue configuration) predicts, no command or read from a disabled queue, read data for it dropped. While THR changes in flight, messages are only checked not to outnumber entries.
+     - 7, second reading 4
+   * - ``errors``
+     - DSTRD 1. Tail beyond QSIZE, head beyond the built tail, valid no-op doorbells with bits 31:12 set, doorbells of disabled and missing queues, a misaligned offset, offsets outside both regions, byte enables ``7h``, a length of 2. Read errors with status 4 after two entries, status 1 at once and status 7 after one entry. Completions with no open read, return-link completions with unknown tags, inbound types ``20h``, ``00h`` and ``4Bh``, return-link types 0, 9, 11 and 15. Then two invalid packets a cycle for 32 cycles.
+     - Each event and its detail. Queues unchanged after invalid doorbells. After a read error, the entries received are dispatched, fetching stops, and the drain is reported after firmware disables the queue. During the overflow burst, the events reported plus the count in the overflow events equal the events caused, and at least one is lost.
+     - 4, 12, second reading 5
+   * - ``backpressure``
+     - 32 queues with random stalls on every ready, gaps on ``pcie_rx`` within packets and on ``ret_valid``, and random credit delays. No credits for 1,500 cycles, link 5 alone for 1,500 cycles, then completions held until every tag is out, ``pcie_tx_ready`` held low for 1,200 cycles, and one CQ not consumed for 2,000 cycles.
+     - No command without a credit, commands whole on link 5, exactly 256 tags outstanding, nothing lost while staging is full.
+     - 3
+   * - ``aer``
+     - Admin CQ of QSIZE 3. Four Asynchronous Event Requests are held at the back end, then 10 admin commands, then a request completes into a full admin CQ while an I/O queue completes, and a fifth request is made once the others are done.
+     - Admin commands complete with four requests outstanding, the request completion waits for a free slot while other completions pass it.
+     - second reading 2
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Figure
+     - Run
+     - Measurement
+   * - ``cycles_per_command``
+     - ``workload``
+     - Cycles between the completion writes numbered 1/8 and 7/8 of all commands, divided by the number of writes between them, so that start-up and drain are left out.
+   * - ``outbound_occupancy_pct``, ``inbound_occupancy_pct``
+     - ``workload``
+     - Accepted beats on ``pcie_tx`` and ``pcie_rx`` in the same window, as a share of its cycles.
+   * - ``doorbell_latency_cycles``
+     - ``latency``
+     - Worst number of rising edges from the edge accepting an SQ tail doorbell to the edge accepting its entry read.
+   * - ``completion_latency_cycles``
+     - ``latency``
+     - Worst number of rising edges from the edge accepting a back-end completion to the edge accepting its completion entry write.
+   * - ``cycles``
+     - every run
+     - Length of the run in clock cycles.
+
+Points settled in the bench
+---------------------------
+
+:doc:`interface` leaves the following open. The bench accepts either outcome,
+and each point should be settled in the specification.
+
+- A doorbell to a disabled queue can be reported as an invalid register
+  (code 1) or an invalid value (code 2).
+- The code 1 detail may hold offset bits 11:2 in detail bits 9:0 or in
+  detail bits 11:2.
+- Detail bits not named for a code (for example bits 7:6 of code 7, bits 9:8
+  of an inbound code 8, bits 7:0 of a return-link code 8) are not compared.
+- Bits 255:128 of a completion entry write and bits 255:32 of an MSI-X
+  message, and the tag, status and byte count fields of outbound writes, are
+  not compared.
+- ``be_cmd_sop``, ``be_cmd_data``, ``pcie_tx_sop`` and ``pcie_tx_eop`` are not
+  compared while their valid is low.
+- Before the first reset the outputs are not compared, and between the fall
+  of ``rst_n`` and the second rising edge after it, transfers are neither
+  checked nor used.
+- Credit pulses are never given on consecutive cycles, because a
+  one-cycle pulse is not defined for a level held longer.
+- The order in which queues are fetched is not checked. The first choice of
+  each class and of the back ends, and the weighted round robin counts before
+  the first round, are not predicted.
+- Interrupts of an unmasked vector that fire while an earlier message of that
+  vector has not left may merge into one message. Only the last of them must
+  be followed by a message.
+- Completion entries are expected in the order their back-end completions
+  were accepted on the return link, since entries leave in the order they are
+  built.
+- Up to two commands of an SQ may still be sent within 10 cycles after the
+  packet disabling it is accepted, since they may have been granted already.
+- The SQHD of an Asynchronous Event Request completion and of a queue that is
+  draining is only checked to lie inside the queue.
+- A read error on a queue that is draining is not produced, since whether it
+  is reported is not stated.

@@ -1,0 +1,834 @@
+  // queue sets used by several runs
+
+  task automatic make_queues(input int count, input int sq_qsize_value, input int cq_qsize_value);
+    for (int c = 0; c < count; c++) begin
+      setup_vector(c);
+      create_cq(c, cq_qsize_value, c, 1, cq_address(c, 0));
+    end
+    for (int q = 0; q < count; q++)
+      create_sq(q, sq_qsize_value, q, q == 0 ? 0 : q % 4, sq_address(q, 0));
+    fw_wait();
+    host_wait();
+  endtask
+
+  task automatic release_completions();
+    for (int t = 0; t < TAGS; t++)
+      if (tag_rec[t] >= 0 && rec_due[tag_rec[t]] < 0 && !rec_aer[tag_rec[t]]) begin
+        rec_due[tag_rec[t]] = cycle + turnaround + rand_below(turnaround_jitter + 1);
+        be_sched.push_back(tag_rec[t]);
+      end
+  endtask
+
+  task automatic release_tag(input int tag);
+    rec_due[tag_rec[tag]] = cycle + 4;
+    be_sched.push_back(tag_rec[tag]);
+  endtask
+
+  function automatic int outstanding_tags();
+    int count;
+    count = 0;
+    for (int t = 0; t < TAGS; t++)
+      if (tag_rec[t] >= 0)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int total_commands();
+    int count;
+    count = 0;
+    for (int n = 0; n < link_count; n++)
+      count += be_commands[n];
+    return count;
+  endfunction
+
+  task automatic expect_messages(input int vector, input int count);
+    if (irq_sent[vector] != count)
+      fail($sformatf("vector %0d sent %0d messages, expected %0d", vector, irq_sent[vector], count));
+  endtask
+
+  task automatic raw_packet(input logic [127:0] header, input int beats, input logic [15:0] event_value,
+                            input logic [15:0] event_mask);
+    hf_offset.push_back('0);
+    hf_value.push_back('0);
+    hf_be.push_back(4'hF);
+    hf_length.push_back(1);
+    hf_abs.push_back(-1);
+    hf_raw.push_back(1);
+    hf_header.push_back(header);
+    hf_beats.push_back(beats);
+    hf_event.push_back(event_value);
+    hf_event_mask.push_back(event_mask);
+  endtask
+
+  task automatic odd_write(input int offset, input logic [31:0] value, input logic [3:0] be, input int length);
+    push_write(offset, value, -1);
+    hf_be[hf_be.size() - 1] = be;
+    hf_length[hf_length.size() - 1] = length;
+  endtask
+
+  // bring a quiet queue's fetch index to a given slot
+  task automatic move_fetch(input int q, input int index);
+    int size;
+    int step;
+    size = sq_qsize[q] + 1;
+    step = positive_mod(index - sq_fetch[q] % size, size);
+    if (step > 0) begin
+      post(q, step);
+      wait_idle(20000);
+    end
+  endtask
+
+  task automatic exact_read(input int q, input int count);
+    sq_exact[q] = 1;
+    post(q, count);
+    wait_idle(20000);
+    if (sq_exact[q])
+      fail($sformatf("SQ %0d read never checked", q));
+  endtask
+
+  // sustained traffic on every queue
+  task automatic run_workload();
+    int per_queue;
+    int total;
+    real cycles_per_command;
+    host_latency = 300;
+    host_jitter = 0;
+    head_flush = 4000;
+    turnaround = 300;
+    turnaround_jitter = 0;
+    credit_delay = 4;
+    error_status_pct = 5;
+    max_cycles = 40000;
+    bring_up(8);
+    send_settings(0, 1, 0);
+    send_weights(3, 1, 0);
+    send_coalescing(0, 0, 90000);
+    for (int c = 0; c < 30; c++) begin
+      setup_vector(c);
+      create_cq(c, c == 0 ? 31 : 127, c, 1, cq_address(c, 0));
+    end
+    for (int q = 0; q < queue_count; q++)
+      create_sq(q, 63, q < 30 ? q : q - 29, q == 0 ? 0 : (q % 8 == 1 ? 0 : 1 + q % 3), sq_address(q, 0));
+    fw_wait();
+    host_wait();
+    per_queue = 52;
+    total = per_queue * QUEUES;
+    window_first = completions_written + total / 8;
+    window_last = completions_written + total - total / 8;
+    for (int q = 0; q < queue_count; q++)
+      post(q, per_queue);
+    wait_idle(30000);
+    cycles_per_command = real'(window_end_cycle - window_start_cycle) / real'(window_last - window_first);
+    $display("workload: %0d commands, window %0d to %0d over cycles %0d to %0d, %0d messages",
+             completions_written, window_first, window_last, window_start_cycle, window_end_cycle, messages_total);
+    $display("FIGURE cycles_per_command %0.2f", cycles_per_command);
+    $display("FIGURE outbound_occupancy_pct %0.1f",
+             100.0 * real'(window_tx_beats) / real'(window_end_cycle - window_start_cycle));
+    $display("FIGURE inbound_occupancy_pct %0.1f",
+             100.0 * real'(window_rx_beats) / real'(window_end_cycle - window_start_cycle));
+  endtask
+
+  // single commands on a quiet engine
+  task automatic run_latency();
+    host_latency = 24;
+    host_jitter = 0;
+    turnaround = 30;
+    turnaround_jitter = 0;
+    split_mode = 0;
+    error_status_pct = 30;
+    max_cycles = 20000;
+    bring_up(8);
+    send_settings(0, 1, 0);
+    send_coalescing(0, 0, 90000);
+    make_queues(9, 15, 15);
+    measure_latency = 1;
+    link_check = 1;
+    for (int i = 0; i < 24; i++)
+      exact_read(i % 9, 1 + i % 3);
+    $display("FIGURE doorbell_latency_cycles %0d", worst_doorbell_latency);
+    $display("FIGURE completion_latency_cycles %0d", worst_completion_latency);
+  endtask
+
+  // smallest and largest queues, wraps, 4 KiB boundaries
+  task automatic run_wrap();
+    host_latency = 6;
+    host_jitter = 6;
+    turnaround = 12;
+    turnaround_jitter = 24;
+    split_mode = 1;
+    max_cycles = 100000;
+    bring_up(8);
+    send_settings(0, 1, 0);
+    send_coalescing(0, 0, 90000);
+    for (int c = 0; c < 4; c++)
+      setup_vector(c);
+    create_cq(0, 1, 0, 1, cq_address(0, 0));
+    create_cq(1, 1, 1, 1, cq_address(1, 0));
+    create_cq(2, 4095, 2, 1, cq_address(2, 0));
+    create_cq(3, 127, 3, 1, cq_address(3, 0));
+    create_sq(0, 1, 0, 0, sq_address(0, 0));
+    create_sq(1, 1, 1, 1, sq_address(1, 0));
+    create_sq(2, 4095, 2, 1, sq_address(2, 0));
+    create_sq(3, 127, 3, 2, sq_address(3, 0));
+    for (int q = 4; q < 8; q++)
+      create_sq(q, 255, 2, 1 + q % 3, sq_address(q, 0));
+    fw_wait();
+    host_wait();
+
+    // wraps of the small queues while the large ones fill
+    post(0, 9);
+    post(1, 11);
+    post(2, 4100);
+    for (int q = 4; q < 8; q++)
+      post(q, 300);
+    wait_idle(90000);
+    if (cq_tail[2] < 4096 || sq_dispatch[2] < 4096)
+      fail($sformatf("large queues did not wrap (CQ %0d SQ %0d)", cq_tail[2], sq_dispatch[2]));
+
+    // reads at 61 to 63 mod 64
+    move_fetch(3, 61);
+    exact_read(3, 4);
+    move_fetch(3, 126);
+    exact_read(3, 4);
+    send_settings(0, 0, 0);
+    fw_wait();
+    for (int index = 61; index < 64; index++) begin
+      move_fetch(3, index);
+      exact_read(3, 4);
+    end
+    move_fetch(3, 127);
+    exact_read(3, 3);
+    post(3, 40);
+    post(1, 5);
+    post(0, 3);
+    wait_idle(20000);
+  endtask
+
+  // one credit at a time, so that every grant can be predicted
+  task automatic single_credit(input int link);
+    int commands_before;
+    int start;
+    commands_before = total_commands();
+    start = cycle;
+    expect_link = link;
+    first_credit_link = link;
+    while (total_commands() == commands_before && cycle - start < 300)
+      @(negedge clk);
+    if (total_commands() == commands_before)
+      fail($sformatf("no command after a credit on link %0d", link));
+    expect_link = -1;
+    wait_cycles(64);
+  endtask
+
+  task automatic run_arbitration();
+    int grants;
+    int budget;
+    host_latency = 8;
+    host_jitter = 2;
+    turnaround = 10;
+    turnaround_jitter = 4;
+    head_batch = 1;
+    error_status_pct = 0;
+    max_cycles = 60000;
+    for (int n = 0; n < link_count; n++)
+      be_hold[n] = 1;
+    bring_up(8);
+    send_settings(0, 1, 0);
+    send_weights(2, 1, 0);
+    send_coalescing(0, 0, 90000);
+    for (int c = 0; c < 15; c++) begin
+      setup_vector(c);
+      create_cq(c, c == 14 ? 3 : 255, c, 1, cq_address(c, 0));
+    end
+    create_sq(0, 31, 0, 0, sq_address(0, 0));
+    create_sq(1, 31, 1, 0, sq_address(1, 0));
+    create_sq(2, 31, 2, 0, sq_address(2, 0));
+    for (int q = 3; q < 6; q++)
+      create_sq(q, 31, q, 1, sq_address(q, 0));
+    create_sq(6, 31, 6, 2, sq_address(6, 0));
+    create_sq(7, 31, 7, 2, sq_address(7, 0));
+    for (int q = 8; q < 11; q++)
+      create_sq(q, 31, q, 3, sq_address(q, 0));
+    create_sq(11, 31, 14, 1, sq_address(11, 0));
+    create_sq(12, 31, 14, 1, sq_address(12, 0));
+    create_sq(13, 31, 13, 2, sq_address(13, 0));
+    fw_wait();
+    host_wait();
+    cq_hold[14] = 1;
+    post(0, 3);
+    post(1, 4);
+    post(2, 4);
+    for (int q = 3; q < 14; q++)
+      post(q, 14);
+    wait_cycles(1200);
+    if (total_commands() != 0)
+      fail("commands sent with no credit");
+
+    // exact order while every queue stays fed
+    arb_check = 1;
+    grants = 0;
+    budget = 3 + 8 + 11 * 14;
+    while (grants < 120) begin
+      single_credit(grants % LINKS);
+      grants++;
+    end
+    $display("arbitration: admin %0d urgent %0d high %0d medium %0d low %0d",
+             arb_grants[4], arb_grants[0], arb_grants[1], arb_grants[2], arb_grants[3]);
+    if (cq_tail[14] + cq_pending[14] + cq_outstanding[14] != 3)
+      fail($sformatf("CQ 14 took %0d commands, its size allows 3", cq_tail[14] + cq_pending[14] + cq_outstanding[14]));
+
+    // the full CQ drains and its queues rejoin
+    cq_hold[14] = 0;
+    wait_cycles(200);
+    send_weights(0, 2, 1);
+    fw_wait();
+    while (grants < budget) begin
+      single_credit(grants % LINKS);
+      grants++;
+    end
+    arb_check = 0;
+    $display("arbitration: admin %0d urgent %0d high %0d medium %0d low %0d",
+             arb_grants[4], arb_grants[0], arb_grants[1], arb_grants[2], arb_grants[3]);
+    for (int n = 0; n < link_count; n++)
+      be_hold[n] = 0;
+    wait_idle(20000);
+  endtask
+
+  // coalescing, masks and pending bits
+  task automatic run_interrupts();
+    host_latency = 12;
+    host_jitter = 4;
+    turnaround = 16;
+    turnaround_jitter = 8;
+    max_cycles = 60000;
+    bring_up(8);
+    send_settings(0, 1, 0);
+    send_coalescing(3, 0, 90000);
+    for (int c = 0; c < 8; c++) begin
+      setup_vector(c);
+      create_cq(c, 31, c == 7 ? 1 : c, c != 6, cq_address(c, 0));
+    end
+    for (int q = 0; q < 8; q++)
+      create_sq(q, 31, q, q % 4, sq_address(q, 0));
+    fw_wait();
+    host_wait();
+
+    // threshold of four, admin on every entry
+    for (int i = 0; i < 12; i++) begin
+      post(1, 1);
+      wait_idle(4000);
+    end
+    expect_messages(1, 3);
+    for (int i = 0; i < 3; i++) begin
+      post(0, 1);
+      wait_idle(4000);
+    end
+    expect_messages(0, 3);
+    post(2, 8);
+    wait_idle(4000);
+    expect_messages(2, 2);
+    post(7, 2);
+    post(1, 2);
+    wait_idle(4000);
+    expect_messages(1, 4);
+
+    // timer of three ticks of 40 cycles
+    send_coalescing(255, 3, 40);
+    fw_wait();
+    post(3, 2);
+    wait_idle(4000);
+    while (irq_count[3] != 0)
+      @(negedge clk);
+    wait_cycles(300);
+    expect_messages(3, 1);
+    post(3, 1);
+    wait_idle(4000);
+    while (irq_count[3] != 0)
+      @(negedge clk);
+    expect_messages(3, 2);
+
+    // vector mask, table change while masked, pending sent on unmask
+    send_coalescing(0, 0, 90000);
+    fw_wait();
+    write_register(32'h2000 + 16 * 4 + 12, 32'h1);
+    host_wait();
+    post(4, 5);
+    wait_idle(4000);
+    expect_messages(4, 0);
+    if (!msix_pending[4])
+      fail("bench: vector 4 not pending");
+    write_register(32'h2000 + 16 * 4, 32'hFEE0_4440);
+    write_register(32'h2000 + 16 * 4 + 8, 32'h0000_BEEF);
+    write_register(32'h2000 + 16 * 4 + 12, 32'h0);
+    host_wait();
+    wait_idle(4000);
+    expect_messages(4, 1);
+
+    // function mask holds every vector, the admin one too
+    send_settings(0, 1, 1);
+    fw_wait();
+    post(5, 3);
+    post(0, 1);
+    post(2, 1);
+    wait_idle(4000);
+    expect_messages(5, 0);
+    send_settings(0, 1, 0);
+    fw_wait();
+    wait_idle(4000);
+    expect_messages(5, 1);
+    expect_messages(0, 4);
+
+    // interrupts disabled on CQ 6
+    post(6, 6);
+    wait_idle(4000);
+    expect_messages(6, 0);
+
+    // threshold of two across queues at once
+    send_coalescing(1, 0, 90000);
+    fw_wait();
+    for (int q = 1; q < 8; q++)
+      post(q, 6);
+    wait_idle(8000);
+  endtask
+
+  // engine reset in mid-traffic
+  task automatic run_reset();
+    int tags_before;
+    int reads_before;
+    int first_cycle;
+    host_latency = 60;
+    host_jitter = 10;
+    turnaround = 80;
+    turnaround_jitter = 30;
+    tx_stall_pct = 10;
+    ret_gap_pct = 10;
+    max_cycles = 40000;
+    bring_up(8);
+    send_settings(1, 0, 0);
+    send_weights(1, 1, 1);
+    send_coalescing(1, 0, 90000);
+    make_queues(16, 63, 63);
+    for (int q = 0; q < 16; q++)
+      post(q, 40);
+    wait_cycles(900);
+    tags_before = outstanding_tags();
+    reads_before = 0;
+    for (int q = 0; q < queue_count; q++)
+      reads_before += rd_open[q];
+    $display("reset: %0d commands and %0d reads in flight", tags_before, reads_before);
+    if (tags_before == 0 || reads_before == 0)
+      fail("reset run found no traffic in flight");
+
+    // reset, with a doorbell, a credit and a packet in the first cycle after it
+    request_fall = 1;
+    @(negedge clk);
+    for (int n = 0; n < link_count; n++)
+      be_hold[n] = 1;
+    wait_cycles(6);
+    rx_gap_pct = 0;
+    ret_gap_pct = 0;
+    first_credit_link = 0;
+    push_write(32'h1000 + 8, 32'h1, -1);
+    fw_send(ret_packet(0, 0, 52'h0));
+    request_rise = 1;
+    @(negedge clk);
+    first_cycle = rise_cycle + 5;
+    wait_up();
+    wait_cycles(2);
+    if (rx_accept_cycle != first_cycle || ret_accept_cycle != first_cycle || be_engine_credits[0] != 1)
+      fail($sformatf("first-cycle transfers not taken (pcie_rx at %0d, ret at %0d, expected %0d, link 0 credits %0d)",
+                     rx_accept_cycle, ret_accept_cycle, first_cycle, be_engine_credits[0]));
+    ret_gap_pct = 10;
+    wait_cycles(40);
+
+    // completions of commands sent before the reset
+    $display("reset: %0d stale tags", stale_tags.size());
+    for (int i = 0; i < stale_tags.size() && i < 12; i++)
+      fw_send({4'd1, 4'h0, 8'(stale_tags[i]), 15'h0, 1'b0, 32'h1234_0000 + i});
+    fw_wait();
+    wait_cycles(40);
+
+    // queues again, settings back to their reset values, table kept
+    for (int c = 0; c < 16; c++)
+      create_cq(c, 63, c, 1, cq_address(c, 1));
+    for (int q = 0; q < 16; q++)
+      create_sq(q, 63, q, q == 0 ? 0 : q % 4, sq_address(q, 1));
+    fw_wait();
+    expect_link = 0;
+    sq_exact[1] = 1;
+    post(1, 4);
+    while (be_commands[0] == 0 && cycle < first_cycle + 2000)
+      @(negedge clk);
+    if (be_commands[0] == 0)
+      fail("no command on the credit given in the first cycle");
+    wait_cycles(20);
+    expect_link = -1;
+    for (int n = 0; n < link_count; n++)
+      be_hold[n] = 0;
+    wait_idle(8000);
+    for (int v = 0; v < 16; v++)
+      write_register(32'h2000 + 16 * v + 12, 32'h0);
+    for (int q = 0; q < 16; q++)
+      post(q, 30);
+    wait_idle(20000);
+  endtask
+
+  // queues disabled and created again under traffic
+  task automatic run_config();
+    int start;
+    host_latency = 80;
+    host_jitter = 20;
+    turnaround = 120;
+    turnaround_jitter = 60;
+    max_cycles = 60000;
+    bring_up(8);
+    send_settings(0, 1, 0);
+    send_weights(2, 1, 0);
+    send_coalescing(0, 0, 90000);
+    for (int c = 0; c < 24; c++)
+      setup_vector(c);
+    for (int c = 0; c < 22; c++)
+      create_cq(c, 31, c, 1, cq_address(c, 0));
+    for (int q = 0; q < 22; q++)
+      create_sq(q, 31, q, q == 0 ? 0 : q % 4, sq_address(q, 0));
+
+    // refusals on an idle engine
+    create_sq(22, 31, 22, 1, sq_address(22, 0));
+    disable_queue(23, 1);
+    disable_queue(23, 0);
+    fw_wait();
+    create_cq(22, 31, 22, 1, cq_address(22, 0));
+    fw_send(ret_packet(RET_QUEUE_CONTROL, 22, 52'h1));
+    fw_wait();
+    host_wait();
+    for (int q = 0; q < 23; q++)
+      post(q, 60);
+    wait_cycles(600);
+
+    // SQ 5 with a read open and commands at the back ends
+    start = cycle;
+    while (!(rd_open[5] && sq_outstanding[5] > 0 && cycle - rd_due[5] < -40) && cycle - start < 4000)
+      @(negedge clk);
+    if (!rd_open[5])
+      fail("SQ 5 never had a read open");
+    host_pause[5] = 1;
+    disable_queue(5, 0);
+    fw_send(ret_packet(RET_SQ_ATTR, 5, {32'h0, 2'd1, 6'd5, 12'd15}));
+    fw_send(ret_packet(RET_SQ_BASE, 5, 52'h12345));
+    fw_send(ret_packet(RET_QUEUE_CONTROL, 5, 52'h1));
+    disable_queue(5, 0);
+    disable_queue(5, 1);
+    fw_wait();
+    while (sq_drain[5])
+      @(negedge clk);
+    disable_queue(5, 1);
+    fw_wait();
+    while (cq_drain[5])
+      @(negedge clk);
+    fw_send(ret_packet(RET_QUEUE_CONTROL, 5, 52'h1));
+    fw_wait();
+    create_cq(5, 15, 5, 1, cq_address(5, 1));
+    create_sq(5, 47, 5, 2, sq_address(5, 1));
+    fw_wait();
+    host_pause[5] = 0;
+    post(5, 40);
+
+    // writes to live queues are refused
+    fw_send(ret_packet(RET_SQ_BASE, 7, 52'h777));
+    fw_send(ret_packet(RET_CQ_ATTR, 7, {33'h0, 1'b1, 6'd7, 12'd3}));
+    fw_send(ret_packet(RET_CQ_BASE, 7, 52'h777));
+    fw_send(ret_packet(RET_QUEUE_CONTROL, 7, 52'h3));
+    send_weights(0, 3, 7);
+    fw_wait();
+
+    // SQ 9 after everything it was given has been read
+    host_pause[9] = 1;
+    host_wait();
+    while (rd_open[9] || sq_fetch[9] != sq_tail[9])
+      @(negedge clk);
+    disable_queue(9, 0);
+    fw_wait();
+    while (sq_drain[9])
+      @(negedge clk);
+    create_sq(9, 31, 9, 3, sq_address(9, 1));
+    fw_wait();
+    host_pause[9] = 0;
+    post(9, 30);
+
+    // coalescing changed in flight
+    irq_loose = 1;
+    send_coalescing(2, 0, 90000);
+    send_weights(5, 0, 2);
+    wait_cycles(500);
+    send_coalescing(0, 0, 90000);
+    wait_idle(30000);
+    wait_cycles(200);
+    irq_resync();
+    irq_loose = 0;
+    for (int q = 0; q < 23; q++)
+      post(q, 8);
+    wait_idle(20000);
+  endtask
+
+  // invalid doorbells, read errors, stray completions and packets
+  task automatic run_errors();
+    int size;
+    host_latency = 20;
+    host_jitter = 8;
+    turnaround = 24;
+    turnaround_jitter = 16;
+    max_cycles = 60000;
+    bring_up(8);
+    send_settings(1, 1, 0);
+    send_coalescing(0, 0, 90000);
+    make_queues(9, 15, 15);
+    for (int q = 0; q < 9; q++)
+      post(q, 8);
+    wait_idle(20000);
+
+    // doorbell registers and values
+    write_register(doorbell_offset(2), 32'd16);
+    write_register(doorbell_offset(2), 32'hABCD_E000 | 32'(sq_tail[1] % 16));
+    write_register(doorbell_offset(3), 32'((cq_tail[1] + 2) % 16));
+    write_register(doorbell_offset(3), 32'hFFFF_F000 | 32'(cq_head[1] % 16));
+    write_register(doorbell_offset(30), 32'd1);
+    write_register(doorbell_offset(31), 32'd0);
+    write_register(32'h1004, 32'd1);
+    write_register(doorbell_offset(2 * QUEUES), 32'd1);
+    write_register(doorbell_offset(2 * QUEUES + 1), 32'd1);
+    write_register(32'h1FFC, 32'd1);
+    write_register(32'h0000, 32'd1);
+    write_register(32'h0FFC, 32'd1);
+    write_register(32'h2000 + 16 * QUEUES, 32'd1);
+    write_register(32'h3000, 32'd1);
+    odd_write(doorbell_offset(4), 32'd1, 4'h7, 1);
+    odd_write(doorbell_offset(4), 32'd1, 4'hF, 2);
+    host_wait();
+    wait_idle(2000);
+    post(1, 4);
+    post(2, 4);
+    wait_idle(4000);
+
+    // read errors: after two entries, at once, and a timeout
+    plan_error_after[2] = 2;
+    plan_error_status[2] = 4;
+    plan_error_after[3] = 0;
+    plan_error_status[3] = 1;
+    plan_error_after[4] = 1;
+    plan_error_status[4] = 7;
+    sq_exact[2] = 1;
+    post(2, 8);
+    post(3, 4);
+    post(4, 3);
+    wait_idle(4000);
+    if (!sq_stopped[2] || !sq_stopped[3] || !sq_stopped[4])
+      fail("bench: read errors not injected");
+    if (sq_dispatch[2] != sq_delivered[2] || sq_dispatch[3] != sq_delivered[3])
+      fail("entries received before a read error were not dispatched");
+    for (int q = 2; q < 5; q++)
+      disable_queue(q, 0);
+    fw_wait();
+    while (sq_drain[2] || sq_drain[3] || sq_drain[4])
+      @(negedge clk);
+    for (int q = 2; q < 5; q++)
+      create_sq(q, 15, q, q % 4, sq_address(q, 1));
+    fw_wait();
+    for (int q = 2; q < 5; q++)
+      post(q, 6);
+    wait_idle(4000);
+
+    // completions nobody asked for
+    raw_packet(tlp_header(TLP_CPLD, 16, 8'd6, 3'd0, 64, 4'hF, 64'h0), 2, {4'd9, 12'h006}, 16'hF0FF);
+    raw_packet(tlp_header(TLP_CPL, 0, 8'd70, 3'd4, 64, 4'hF, 64'h0), 1, {4'd9, 12'h046}, 16'hF0FF);
+    fw_send({4'd1, 4'h0, 8'd200, 15'h0, 1'b0, 32'h0});
+    fw_send({4'd1, 4'h0, 8'd201, 15'h7, 1'b0, 32'h5});
+
+    // packets of unknown type
+    raw_packet(tlp_header(TLP_MRD, 1, 8'd0, 3'd0, 0, 4'hF, 64'h1008), 1, {4'd8, 4'b0100, 8'h20}, 16'hFCFF);
+    raw_packet(tlp_header(8'h00, 1, 8'd0, 3'd0, 0, 4'hF, 64'h1008), 1, {4'd8, 4'b0100, 8'h00}, 16'hFCFF);
+    raw_packet(tlp_header(8'h4B, 1, 8'd1, 3'd0, 0, 4'hF, 64'h0), 1, {4'd8, 4'b0100, 8'h4B}, 16'hFCFF);
+    fw_send(ret_packet(0, 3, 52'h1));
+    fw_send(ret_packet(RET_VECTOR_CONFIG, 3, 52'h1));
+    fw_send(ret_packet(11, 3, 52'h1));
+    fw_send(ret_packet(15, 3, 52'h1));
+    wait_idle(4000);
+
+    // two events a cycle overflow the eight-entry event queue
+    ev_lossy = 1;
+    ev_lost = 0;
+    ev_matched = 0;
+    for (int i = 0; i < 32; i++) begin
+      raw_packet(tlp_header(8'h00, 1, 8'd0, 3'd0, 0, 4'hF, 64'h0), 1, {4'd8, 4'b0100, 8'h00}, 16'hFCFF);
+      fw_send(ret_packet(12, 0, 52'h0));
+    end
+    host_wait();
+    fw_wait();
+    wait_cycles(200);
+    $display("errors: overflow burst, %0d events reported, %0d lost", ev_matched, ev_lost);
+    if (ev_lost == 0 || ev_value.size() != ev_lost)
+      fail($sformatf("event overflow: %0d events missing, %0d counted as lost", ev_value.size(), ev_lost));
+    clear_expectations();
+    ev_lossy = 0;
+
+    for (int q = 0; q < 9; q++)
+      post(q, 10);
+    wait_idle(8000);
+  endtask
+
+  // stalls everywhere, credit and tag starvation, full staging
+  task automatic run_backpressure();
+    int start;
+    int peak;
+    bit ret_stalled;
+    host_latency = 40;
+    host_jitter = 40;
+    turnaround = 60;
+    turnaround_jitter = 120;
+    rx_gap_pct = 15;
+    rx_beat_gap_pct = 10;
+    ret_gap_pct = 25;
+    tx_stall_pct = 40;
+    credit_delay = 20;
+    max_cycles = 60000;
+    for (int n = 0; n < link_count; n++)
+      be_hold[n] = 1;
+    bring_up(8);
+    send_settings(0, 1, 0);
+    send_weights(1, 1, 1);
+    send_coalescing(1, 0, 90000);
+    make_queues(32, 31, 63);
+    for (int q = 0; q < 32; q++)
+      post(q, 30);
+    wait_cycles(1500);
+    if (total_commands() != 0)
+      fail("commands sent with no credit");
+
+    // link 5 alone
+    be_hold[5] = 0;
+    wait_cycles(1500);
+    $display("backpressure: %0d commands on link 5 alone", be_commands[5]);
+
+    // every tag out
+    hold_completions = 1;
+    for (int n = 0; n < link_count; n++)
+      be_hold[n] = 0;
+    start = cycle;
+    while (outstanding_tags() < TAGS && cycle - start < 6000)
+      @(negedge clk);
+    wait_cycles(300);
+    peak = outstanding_tags();
+    if (peak != TAGS)
+      fail($sformatf("only %0d tags outstanding with completions held", peak));
+    hold_completions = 0;
+    release_completions();
+
+    // outbound held while completions pile up
+    wait_cycles(100);
+    tx_stall_pct = 100;
+    ret_stalled = 0;
+    start = cycle;
+    while (cycle - start < 1200) begin
+      if (!ret_ready)
+        ret_stalled = 1;
+      @(negedge clk);
+    end
+    $display("backpressure: ret_ready fell while outbound was held: %0d", ret_stalled);
+    tx_stall_pct = 40;
+
+    // one full CQ while the others flow
+    cq_hold[3] = 1;
+    for (int q = 0; q < 32; q++)
+      post(q, 10);
+    wait_cycles(2000);
+    cq_hold[3] = 0;
+    wait_idle(30000);
+  endtask
+
+  // asynchronous event requests held at the back end
+  task automatic run_aer();
+    int aer_tags[$];
+    host_latency = 16;
+    host_jitter = 4;
+    turnaround = 20;
+    turnaround_jitter = 10;
+    head_batch = 1;
+    max_cycles = 40000;
+    bring_up(8);
+    send_settings(0, 1, 0);
+    send_coalescing(0, 0, 90000);
+    setup_vector(0);
+    setup_vector(1);
+    create_cq(0, 3, 0, 1, cq_address(0, 0));
+    create_cq(1, 15, 1, 1, cq_address(1, 0));
+    create_sq(0, 15, 0, 0, sq_address(0, 0));
+    create_sq(1, 15, 1, 1, sq_address(1, 0));
+    fw_wait();
+    host_wait();
+
+    // four requests parked at the back end
+    for (int i = 0; i < 4; i++)
+      aer_index.push_back(sq_gen[0] * 65536 + i);
+    post(0, 4);
+    while (sq_dispatch[0] < 4)
+      @(negedge clk);
+    for (int t = 0; t < TAGS; t++)
+      if (tag_rec[t] >= 0 && rec_aer[tag_rec[t]])
+        aer_tags.push_back(t);
+    if (aer_tags.size() != 4)
+      fail($sformatf("%0d requests outstanding, expected 4", aer_tags.size()));
+
+    // admin commands still complete through a CQ of four slots
+    post(0, 10);
+    wait_idle(8000);
+    if (cq_tail[0] != 10)
+      fail($sformatf("%0d admin completions with requests outstanding, expected 10", cq_tail[0]));
+
+    // a request completes into a full CQ and waits while others pass
+    cq_hold[0] = 1;
+    post(0, 3);
+    while (cq_tail[0] < 13)
+      @(negedge clk);
+    release_tag(aer_tags[0]);
+    post(1, 6);
+    wait_cycles(400);
+    if (cq_tail[0] != 13)
+      fail("request completion written into a full CQ");
+    cq_hold[0] = 0;
+    wait_idle(4000);
+
+    // the rest complete, then a new request is parked and completed
+    for (int i = 1; i < 4; i++) begin
+      release_tag(aer_tags[i]);
+      wait_cycles(60);
+    end
+    wait_idle(4000);
+    aer_index.push_back(sq_gen[0] * 65536 + sq_written[0]);
+    post(0, 1);
+    post(0, 4);
+    post(1, 4);
+    while (sq_dispatch[0] < sq_written[0] || sq_written[0] < 19)
+      @(negedge clk);
+    wait_idle(4000);
+    for (int t = 0; t < TAGS; t++)
+      if (tag_rec[t] >= 0 && rec_aer[tag_rec[t]])
+        release_tag(t);
+    wait_idle(4000);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "wrap": run_wrap();
+      "arbitration": run_arbitration();
+      "interrupts": run_interrupts();
+      "reset": run_reset();
+      "config": run_config();
+      "errors": run_errors();
+      "backpressure": run_backpressure();
+      "aer": run_aer();
+      default:
+        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  endtask

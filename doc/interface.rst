@@ -23,7 +23,7 @@ Parameters
      - Value
      - Meaning
    * - ``QUEUE_PAIRS``
-     - 40
+     - 44
      - submission and completion queues, each numbered 0 to ``QUEUE_PAIRS`` - 1; queue 0 is the admin queue
    * - vectors
      - ``QUEUE_PAIRS``

@@ -104,7 +104,7 @@ The finding numbers refer to the first table of :doc:`design_review`, and
      - Cases checked beyond the common checks
      - Findings
    * - ``workload``
-     - All 40 queue pairs, SQs of 64 entries, 30 CQs (SQs 30 to 39 share CQs 1 to 10), all classes, interrupts on every completion with THR 0, host read latency 300 cycles, back-end turnaround 300 cycles, a doorbell per four entries, 52 commands per queue (2,080 in all).
+     - All 44 queue pairs, SQs of 64 entries, 30 CQs (SQs 30 to 43 share CQs 1 to 14), all classes, interrupts on every completion with THR 0, host read latency 300 cycles, back-end turnaround 300 cycles, a doorbell per four entries, 52 commands per queue (2,288 in all).
      - Rate, outbound and inbound occupancy.
      - 1, 5, 6
    * - ``latency``

@@ -1,5 +1,5 @@
 module nqe #(
-  parameter int QUEUE_PAIRS = 40
+  parameter int QUEUE_PAIRS = 44
 ) (
   input  logic          clk,
   input  logic          rst_n,

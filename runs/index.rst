@@ -39,3 +39,13 @@ views are estimates.
      - 84,100
      - 24,695
      - :doc:`r01_trial_synthesis`
+   * - r03
+     - RTL workload at 40, 44 and 48 queue pairs
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r03_rate_and_queue_pairs`

@@ -1711,9 +1711,9 @@ module nqe_tb;
                ret_evt_data);
 
     // expected engine state in the cycle that just ended
-    if (rise_cycle > fall_cycle && cycle >= rise_cycle + 5)
+    if (rise_cycle > fall_cycle && cycle >= rise_cycle + 6)
       state = 2;
-    else if (cycle >= fall_cycle + 3)
+    else if (cycle >= fall_cycle + 4)
       state = 1;
     else
       state = 0;
@@ -1755,7 +1755,7 @@ module nqe_tb;
       rise_cycle = cycle;
       reset_level = 1;
     end
-    up_next = rise_cycle > fall_cycle && cycle + 1 >= rise_cycle + 5;
+    up_next = rise_cycle > fall_cycle && cycle + 1 >= rise_cycle + 6;
 
     if (up_next) begin
       host_step();

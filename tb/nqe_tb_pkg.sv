@@ -1,6 +1,6 @@
 package nqe_tb_pkg;
 
-  localparam int QUEUES = 40;
+  localparam int QUEUES = 44;
   localparam int LINKS = 8;
   localparam int TAGS = 256;
   localparam int RECORDS = 4096;

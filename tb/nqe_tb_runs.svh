@@ -432,7 +432,7 @@
     fw_send(ret_packet(0, 0, 52'h0));
     request_rise = 1;
     @(negedge clk);
-    first_cycle = rise_cycle + 5;
+    first_cycle = rise_cycle + 6;
     wait_up();
     wait_cycles(2);
     if (rx_accept_cycle != first_cycle || ret_accept_cycle != first_cycle || be_engine_credits[0] != 1)

@@ -136,6 +136,14 @@ It must bind SQ 0 to CQ 0, keep at most four Asynchronous Event Requests
 outstanding, change DSTRD only while every queue is disabled, and re-create
 the queues after every reset.
 
+The protocol model (:doc:`protocol_model`) adds three rules for firmware and
+the host. A read error stops a queue, SQ 0 included, until firmware disables
+and re-enables it. The admin SQ must hold at least two more entries than the
+Asynchronous Event Requests outstanding (QSIZE of 5 or more with four),
+because the host learns the SQ head only from completion entries. The host
+must consume every completion of a queue's earlier use before firmware enables
+that queue again.
+
 Macros
 ------
 

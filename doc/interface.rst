@@ -346,7 +346,10 @@ An admin Asynchronous Event Request (opcode ``0Ch`` on SQ 0) returns its CQ
 slot to the free count when it is dispatched, because it may stay outstanding
 for ever. Its completion takes a slot when it is posted. While no slot is free
 it waits in a side buffer of four entries, so that other completions pass it.
-Firmware keeps at most four Asynchronous Event Requests outstanding.
+Firmware keeps at most four Asynchronous Event Requests outstanding. A slot
+freed in CQ 0 goes to a completion waiting in the side buffer before any new
+grant, and a completion in the side buffer counts as outstanding for the drain
+of SQ 0.
 
 The SQ head advances when an entry is dispatched. Completion entries report
 the head as it is when the entry is built.
@@ -435,6 +438,8 @@ outcome is fixed. Nothing is lost, and the later request only waits.
      - the fetch uses the old tail
    * - completion and CQ head doorbell for one CQ
      - both take effect in the same cycle
+   * - grant and CQ head doorbell for one CQ
+     - both take effect: the free count changes by the released slots less one
    * - configuration write and traffic on one queue
      - refused while the queue is enabled or draining (see Queue configuration)
    * - settings packet and traffic
@@ -617,8 +622,8 @@ re-creates the queues.
 When ``pcie_engine_up`` falls, the transaction layer discards every read the
 engine has outstanding, the later completions of those reads and the rest of
 any packet it was delivering. When ``be_link_up`` falls, a back end drops any
-partial command and every command it holds, and returns credits only while
-``be_link_up`` is high. After it rises, the back end returns its full credit
+partial command, every command it holds and every completion it has not yet
+delivered, and returns credits only while ``be_link_up`` is high. After it rises, the back end returns its full credit
 count by pulses. A completion of a command sent before the reset finds its tag
 free and is dropped and reported.
 

@@ -1,0 +1,29 @@
+CHECK_RESULTS ?= build/flow/results/asap7/nqe/base
+CHECK_OPENROAD = timeout 3600 openroad -exit -no_init -no_splash
+
+.PHONY: check-utilization check-vt check-clock check-scan check-reset own-checks own-check-faults
+
+check-utilization:
+	ODB=$(CHECK_RESULTS)/2_floorplan.odb FREEZE=$(FREEZE) $(CHECK_OPENROAD) scripts/check_utilization.tcl
+
+check-vt:
+	ODB=$(CHECK_RESULTS)/6_final.odb $(CHECK_OPENROAD) scripts/check_vt.tcl
+
+check-clock:
+	status=0; \
+	for corner in slow fast; do \
+		CORNER=$$corner ODB=$(CHECK_RESULTS)/6_final.odb SPEF=$(CHECK_RESULTS)/6_final.spef \
+			$(CHECK_OPENROAD) scripts/check_clock.tcl || status=1; \
+	done; \
+	exit $$status
+
+check-scan:
+	python3 scripts/scan_shift.py $(CHECK_RESULTS)/6_final.v
+
+check-reset:
+	python3 scripts/reset_check.py $(if $(RESET_NETLIST),--netlist $(RESET_NETLIST))
+
+own-checks: check-utilization check-vt check-clock check-scan check-reset
+
+own-check-faults:
+	CHECK_RESULTS=$(CHECK_RESULTS) tests/own_checks/run_faults.sh

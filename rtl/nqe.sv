@@ -73,7 +73,7 @@ module nqe #(
   logic [QUEUE_PAIRS-1:0]       cq_bound;
   logic [QUEUE_PAIRS-1:0]       cq_enabled;
   logic [QUEUE_PAIRS-1:0]       cq_draining;
-  logic [QUEUE_PAIRS-1:0]       cq_room;
+  logic                         admin_room;
   logic [QUEUE_PAIRS-1:0]       fetch_eligible;
   logic [QUEUE_PAIRS-1:0]       dispatch_eligible;
   logic [QUEUE_PAIRS-1:0]       fetch_hold;
@@ -87,8 +87,8 @@ module nqe #(
   logic [QUEUE_PAIRS-1:0][11:0] head_pointer;
 
   // inbound
-  logic         tail_doorbell_valid;
-  logic         head_doorbell_valid;
+  logic         tail_doorbell;
+  logic         head_doorbell;
   logic [5:0]   doorbell_queue;
   logic [11:0]  doorbell_value;
   logic         table_write;
@@ -101,7 +101,7 @@ module nqe #(
   logic [5:0]   bank_write_queue;
   logic [255:0] bank_write_data;
   logic         arrival_valid;
-  logic [5:0]   arrival_queue;
+  logic [QUEUE_PAIRS-1:0] arrival_select;
   logic         read_error_valid;
   logic [5:0]   read_error_queue;
   logic [2:0]   read_error_status;
@@ -125,6 +125,7 @@ module nqe #(
   logic         grant_now;
   logic         grant_valid;
   logic [5:0]   grant_queue;
+  logic [QUEUE_PAIRS-1:0] grant_select;
   logic         take_valid;
   logic [5:0]   grant_cq;
   logic         grant_fire;
@@ -226,8 +227,8 @@ module nqe #(
     .cq_enabled          (cq_enabled),
     .read_open           (read_open),
     .read_slot           (read_slot),
-    .tail_doorbell_valid (tail_doorbell_valid),
-    .head_doorbell_valid (head_doorbell_valid),
+    .tail_doorbell       (tail_doorbell),
+    .head_doorbell       (head_doorbell),
     .doorbell_queue      (doorbell_queue),
     .doorbell_value      (doorbell_value),
     .table_write         (table_write),
@@ -240,7 +241,7 @@ module nqe #(
     .bank_write_queue    (bank_write_queue),
     .bank_write_data     (bank_write_data),
     .arrival_valid       (arrival_valid),
-    .arrival_queue       (arrival_queue),
+    .arrival_select      (arrival_select),
     .read_error_valid    (read_error_valid),
     .read_error_queue    (read_error_queue),
     .read_error_status   (read_error_status),
@@ -264,11 +265,11 @@ module nqe #(
     .queue_cq            (queue_cq),
     .queue_number        (queue_number),
     .cq_enabled          (cq_enabled),
-    .tail_doorbell_valid (tail_doorbell_valid),
+    .tail_doorbell       (tail_doorbell),
     .doorbell_queue      (doorbell_queue),
     .doorbell_value      (doorbell_value),
     .arrival_valid       (arrival_valid),
-    .arrival_queue       (arrival_queue),
+    .arrival_select      (arrival_select),
     .read_error_valid    (read_error_valid),
     .read_error_queue    (read_error_queue),
     .read_error_status   (read_error_status),
@@ -277,7 +278,7 @@ module nqe #(
     .issue_queue         (issue_queue),
     .issue_entries       (issue_entries),
     .grant_valid         (grant_valid),
-    .grant_queue         (grant_queue),
+    .grant_select        (grant_select),
     .grant_fire          (grant_fire),
     .grant_cq            (grant_cq),
     .loss_valid          (loss_valid),
@@ -285,7 +286,6 @@ module nqe #(
     .refresh_valid       (refresh_valid),
     .refresh_cq          (refresh_cq),
     .refresh_room        (refresh_room),
-    .cq_room             (cq_room),
     .refresh_request     (refresh_request),
     .refresh_request_cq  (refresh_request_cq),
     .complete_valid      (complete_valid),
@@ -347,12 +347,13 @@ module nqe #(
     .low_weight        (low_weight),
     .resources_ready   (resources_ready),
     .aer_request       (aer_request),
-    .aer_room          (cq_room[0]),
+    .aer_room          (admin_room),
     .aer_grant         (aer_grant),
     .grant_fire        (grant_fire),
     .grant_now         (grant_now),
     .grant_valid       (grant_valid),
     .grant_queue       (grant_queue),
+    .grant_select      (grant_select),
     .take_valid        (take_valid)
   );
 
@@ -379,6 +380,7 @@ module nqe #(
     .grant_now          (grant_now),
     .grant_valid        (grant_valid),
     .grant_queue        (grant_queue),
+    .grant_select       (grant_select),
     .take_valid         (take_valid),
     .grant_cq           (grant_cq),
     .head_slot          (head_slot),
@@ -530,7 +532,7 @@ module nqe #(
     .tag_free_valid       (tag_free_valid),
     .tag_free             (tag_free),
     .aer_request          (aer_request),
-    .aer_room             (cq_room[0]),
+    .aer_room             (admin_room),
     .aer_grant            (aer_grant),
     .cq_context_busy      (cq_context_busy),
     .cq_read              (cq_context_read),
@@ -571,7 +573,7 @@ module nqe #(
     .queue_disable       (queue_disable),
     .queue_cq            (queue_cq),
     .queue_number        (queue_number),
-    .head_doorbell_valid (head_doorbell_valid),
+    .head_doorbell       (head_doorbell),
     .doorbell_queue      (doorbell_queue),
     .doorbell_value      (doorbell_value),
     .fire_valid          (fire_valid),
@@ -587,7 +589,7 @@ module nqe #(
     .entry_left          (entry_left),
     .cq_enabled          (cq_enabled),
     .cq_draining         (cq_draining),
-    .cq_room             (cq_room),
+    .admin_room          (admin_room),
     .loss_valid          (loss_valid),
     .loss_cq             (loss_cq),
     .refresh_valid       (refresh_valid),

@@ -21,12 +21,15 @@ module nqe_arbiter
   output logic                        grant_now,
   output logic                        grant_valid,
   output logic [5:0]                  grant_queue,
+  output logic [QUEUE_PAIRS-1:0]      grant_select,
   output logic                        take_valid
 );
 
   logic [QUEUE_PAIRS-1:0] class_request [4];
   logic [5:0]             last [4];
   logic [5:0]             pick [4];
+  logic [QUEUE_PAIRS-1:0] pick_select [4];
+  logic [QUEUE_PAIRS-1:0] chosen_select;
   logic [3:0]             any;
   logic [8:0]             credit_high;
   logic [8:0]             credit_medium;
@@ -62,6 +65,10 @@ module nqe_arbiter
     end
 
     assign {any[c], pick[c]} = next_after(class_request[c], last[c]);
+
+    for (genvar q = 0; q < QUEUE_PAIRS; q++) begin : decode
+      assign pick_select[c][q] = pick[c] == 6'(q);
+    end
   end
 
   assign admin       = dispatch_eligible[0];
@@ -70,23 +77,29 @@ module nqe_arbiter
   assign low_left    = credit_low != 9'd0;
   assign new_round   = !(any[1] && high_left) && !(any[2] && medium_left) && !(any[3] && low_left);
 
+  // the picks are decoded beside the class decision, so the one-hot grant is ready with the number
   always_comb begin
-    chosen       = 1'b1;
-    chosen_class = 2'd0;
-    chosen_queue = 6'd0;
+    chosen        = 1'b1;
+    chosen_class  = 2'd0;
+    chosen_queue  = 6'd0;
+    chosen_select = QUEUE_PAIRS'(1);
     if (admin) begin
       chosen_queue = 6'd0;
     end else if (any[0]) begin
-      chosen_queue = pick[0];
+      chosen_queue  = pick[0];
+      chosen_select = pick_select[0];
     end else if (any[1] && (high_left || new_round)) begin
-      chosen_class = 2'd1;
-      chosen_queue = pick[1];
+      chosen_class  = 2'd1;
+      chosen_queue  = pick[1];
+      chosen_select = pick_select[1];
     end else if (any[2] && (medium_left || new_round)) begin
-      chosen_class = 2'd2;
-      chosen_queue = pick[2];
+      chosen_class  = 2'd2;
+      chosen_queue  = pick[2];
+      chosen_select = pick_select[2];
     end else if (any[3]) begin
-      chosen_class = 2'd3;
-      chosen_queue = pick[3];
+      chosen_class  = 2'd3;
+      chosen_queue  = pick[3];
+      chosen_select = pick_select[3];
     end else begin
       chosen = 1'b0;
     end
@@ -113,7 +126,8 @@ module nqe_arbiter
 
   always_ff @(posedge clk) begin
     if (grant_now) begin
-      grant_queue <= chosen_queue;
+      grant_queue  <= chosen_queue;
+      grant_select <= chosen_select;
     end
   end
 

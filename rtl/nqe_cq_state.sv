@@ -17,7 +17,7 @@ module nqe_cq_state
   input  logic                   queue_cq,
   input  logic [5:0]             queue_number,
 
-  input  logic                   head_doorbell_valid,
+  input  logic                   head_doorbell,
   input  logic [5:0]             doorbell_queue,
   input  logic [11:0]            doorbell_value,
 
@@ -37,7 +37,7 @@ module nqe_cq_state
 
   output logic [QUEUE_PAIRS-1:0] cq_enabled,
   output logic [QUEUE_PAIRS-1:0] cq_draining,
-  output logic [QUEUE_PAIRS-1:0] cq_room,
+  output logic                   admin_room,
   output logic                   loss_valid,
   output logic [5:0]             loss_cq,
   output logic                   refresh_valid,
@@ -57,8 +57,9 @@ module nqe_cq_state
   logic [QUEUE_PAIRS-1:0]       only_one;
   logic [QUEUE_PAIRS-1:0]       refresh_pending;
 
-  logic        doorbell_valid;
-  logic [5:0]  doorbell_cq;
+  logic                   doorbell_valid;
+  logic [QUEUE_PAIRS-1:0] doorbell_select;
+  logic [5:0]             doorbell_cq;
   logic [11:0] doorbell_head;
   logic [11:0] old_head;
   logic [11:0] old_tail;
@@ -71,8 +72,8 @@ module nqe_cq_state
   logic [11:0] add_amount;
   logic [2:0]  aer_pending;
   logic        aer_add;
-  logic [11:0] add_value;
-  logic [11:0] fire_value;
+  logic [11:0] add_sum;
+  logic [11:0] add_less;
   logic        last_fire_valid;
   logic [5:0]  last_fire_cq;
   logic        added_valid;
@@ -91,29 +92,40 @@ module nqe_cq_state
   logic        drain_found;
   logic [5:0]  drain_queue;
   logic        drain_report;
+  logic        error_valid;
+  logic [5:0]  error_cq;
 
   assign cq_enable  = queue_enable && queue_cq;
   assign cq_disable = queue_disable && queue_cq;
 
-  // head doorbell: registered, then checked against the live pointers
+  // head doorbell: registered as a one-hot queue, then checked against the live pointers
   always_ff @(posedge clk) begin
     if (reset) begin
-      doorbell_valid <= 1'b0;
+      doorbell_select <= '0;
     end else begin
-      doorbell_valid <= head_doorbell_valid;
+      for (int c = 0; c < QUEUE_PAIRS; c++) begin
+        doorbell_select[c] <= head_doorbell && doorbell_queue == 6'(c) && cq_enabled[c];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_doorbell_valid) begin
-      doorbell_cq   <= doorbell_queue;
-      doorbell_head <= doorbell_value;
-    end
+    doorbell_cq   <= doorbell_queue;
+    doorbell_head <= doorbell_value;
   end
 
-  assign old_head = head_pointer[doorbell_cq];
-  assign old_tail = tail_pointer[doorbell_cq];
-  assign old_size = queue_size[doorbell_cq];
+  assign doorbell_valid = |doorbell_select;
+
+  always_comb begin
+    old_head = 12'd0;
+    old_tail = 12'd0;
+    old_size = 12'd0;
+    for (int c = 0; c < QUEUE_PAIRS; c++) begin
+      old_head = old_head | ({12{doorbell_select[c]}} & head_pointer[c]);
+      old_tail = old_tail | ({12{doorbell_select[c]}} & tail_pointer[c]);
+      old_size = old_size | ({12{doorbell_select[c]}} & queue_size[c]);
+    end
+  end
 
   always_comb begin
     if (old_head <= old_tail) begin
@@ -147,10 +159,10 @@ module nqe_cq_state
     end
   end
 
-  assign aer_add    = !add_valid && aer_pending != 3'd0;
-  assign add_value  = free_count[add_valid ? add_cq : 6'd0] + (add_valid ? add_amount : 12'd1)
-                    - {11'd0, fire_valid && fire_cq == (add_valid ? add_cq : 6'd0)};
-  assign fire_value = free_count[fire_cq] - 12'd1;
+  // a grant on the CQ being added to takes its slot from the sum
+  assign aer_add  = !add_valid && aer_pending != 3'd0;
+  assign add_sum  = free_count[add_valid ? add_cq : 6'd0] + (add_valid ? add_amount : 12'd1);
+  assign add_less = add_sum - 12'd1;
 
   // a grant that takes the last slot closes its CQ to every bound SQ in the same cycle
   assign loss_valid = fire_valid && only_one[fire_cq];
@@ -172,9 +184,7 @@ module nqe_cq_state
   end
 
   // room flags trail the count by a cycle, so the CQ taken last cycle reads as full
-  for (genvar c = 0; c < QUEUE_PAIRS; c++) begin : room_view
-    assign cq_room[c] = has_room[c] && !(last_fire_valid && last_fire_cq == 6'(c));
-  end
+  assign admin_room = has_room[0] && !(last_fire_valid && last_fire_cq == 6'd0);
 
   assign {refresh_found, refresh_pick} = lowest_set_64(64'(refresh_pending));
 
@@ -216,7 +226,7 @@ module nqe_cq_state
     assign enable_hit    = cq_enable && queue_number == 6'(c);
     assign disable_hit   = cq_disable && queue_number == 6'(c);
     assign attribute_hit = context_write && context_cq && context_attributes && context_queue == 6'(c);
-    assign head_hit      = doorbell_valid && head_ok && doorbell_cq == 6'(c);
+    assign head_hit      = doorbell_select[c] && head_ok;
     assign post_hit      = post_valid && post_cq == 6'(c);
     assign fire_hit      = fire_valid && fire_cq == 6'(c);
     assign add_hit       = (add_valid && add_cq == 6'(c)) || (aer_add && c == 0);
@@ -267,10 +277,12 @@ module nqe_cq_state
     always_ff @(posedge free_clock) begin
       if (enable_hit) begin
         free <= size;
+      end else if (add_hit && fire_hit) begin
+        free <= add_less;
       end else if (add_hit) begin
-        free <= add_value;
+        free <= add_sum;
       end else begin
-        free <= fire_value;
+        free <= free - 12'd1;
       end
     end
 
@@ -332,20 +344,23 @@ module nqe_cq_state
 
   assign {drain_found, drain_queue} = lowest_set_64(64'(cq_draining));
 
-  assign drain_report = drain_found && drain_wait == 8'd0 && !cq_disable && !head_error;
+  assign drain_report = drain_found && drain_wait == 8'd0 && !cq_disable && !error_valid;
 
-  // events
+  // events, with the doorbell error registered so that its check does not gate the drain
   always_ff @(posedge clk) begin
     if (reset) begin
+      error_valid <= 1'b0;
       event_valid <= 1'b0;
     end else begin
-      event_valid <= head_error || drain_report;
+      error_valid <= head_error;
+      event_valid <= error_valid || drain_report;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_error) begin
-      event_data <= {4'd2, 4'd0, 1'b0, doorbell_cq, 1'b1};
+    error_cq <= doorbell_cq;
+    if (error_valid) begin
+      event_data <= {4'd2, 4'd0, 1'b0, error_cq, 1'b1};
     end else begin
       event_data <= {4'd4, 6'd0, drain_queue};
     end

@@ -9,6 +9,7 @@ module nqe_dispatch
   input  logic                        grant_now,
   input  logic                        grant_valid,
   input  logic [5:0]                  grant_queue,
+  input  logic [QUEUE_PAIRS-1:0]      grant_select,
   input  logic                        take_valid,
   input  logic [5:0]                  grant_cq,
   input  logic [QUEUE_PAIRS-1:0][1:0] head_slot,
@@ -47,6 +48,7 @@ module nqe_dispatch
   logic         next_tag_valid;
   logic [7:0]   spare_tag;
   logic         spare_tag_valid;
+  logic         tag_taken;
 
   logic [7:0]   usable;
   logic [7:0]   reserved;
@@ -56,6 +58,7 @@ module nqe_dispatch
 
   logic [7:0]   grant_tag;
   logic [2:0]   grant_link;
+  logic [1:0]   grant_slot;
 
   logic         read_stage_valid;
   logic [5:0]   read_stage_queue;
@@ -82,6 +85,16 @@ module nqe_dispatch
 
   assign {spare_tag_valid, spare_tag} = lowest_set_256(other_free);
 
+  // The granted tag is cleared and replaced in the cycle after the grant, off the grant
+  // decision path. No grant can come in that cycle, because grants are at least two cycles apart.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tag_taken <= 1'b0;
+    end else begin
+      tag_taken <= grant_now;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       free_tags      <= {256{1'b1}};
@@ -90,18 +103,18 @@ module nqe_dispatch
       for (int t = 0; t < 256; t++) begin
         if (tag_free_valid && tag_free == 8'(t)) begin
           free_tags[t] <= 1'b1;
-        end else if (grant_now && next_tag == 8'(t)) begin
+        end else if (tag_taken && next_tag == 8'(t)) begin
           free_tags[t] <= 1'b0;
         end
       end
-      if (grant_now || !next_tag_valid) begin
+      if (tag_taken || !next_tag_valid) begin
         next_tag_valid <= spare_tag_valid;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (grant_now || !next_tag_valid) begin
+    if (tag_taken || !next_tag_valid) begin
       next_tag <= spare_tag;
     end
   end
@@ -142,12 +155,19 @@ module nqe_dispatch
   end
 
   // update cycle, held while an entry is written into the same bank
-  assign grant_fire = grant_valid && !write_busy[head_slot[grant_queue]];
+  always_comb begin
+    grant_slot = 2'd0;
+    for (int q = 0; q < QUEUE_PAIRS; q++) begin
+      grant_slot = grant_slot | ({2{grant_select[q]}} & head_slot[q]);
+    end
+  end
+
+  assign grant_fire = grant_valid && !write_busy[grant_slot];
   assign fire_valid = grant_fire || take_valid;
   assign fire_cq    = take_valid ? 6'd0 : grant_cq;
 
   assign read_valid = grant_fire;
-  assign read_slot  = head_slot[grant_queue];
+  assign read_slot  = grant_slot;
   assign read_queue = grant_queue;
 
   always_ff @(posedge clk) begin

@@ -47,13 +47,12 @@ module nqe_prefetch (
     end
   end
 
+  // loaded every cycle and used only under held_valid, to keep the beat check off the 256-bit load enable
   always_ff @(posedge clk) begin
-    if (write_valid) begin
-      held_slot  <= write_slot;
-      held_half  <= write_half;
-      held_queue <= write_queue;
-      held_data  <= write_data;
-    end
+    held_slot  <= write_slot;
+    held_half  <= write_half;
+    held_queue <= write_queue;
+    held_data  <= write_data;
   end
 
   always_ff @(posedge clk) begin

@@ -17,8 +17,8 @@ module nqe_rx #(
   input  logic [QUEUE_PAIRS-1:0]      read_open,
   input  logic [QUEUE_PAIRS-1:0][1:0] read_slot,
 
-  output logic                        tail_doorbell_valid,
-  output logic                        head_doorbell_valid,
+  output logic                        tail_doorbell,
+  output logic                        head_doorbell,
   output logic [5:0]                  doorbell_queue,
   output logic [11:0]                 doorbell_value,
 
@@ -34,7 +34,7 @@ module nqe_rx #(
   output logic [255:0]                bank_write_data,
 
   output logic                        arrival_valid,
-  output logic [5:0]                  arrival_queue,
+  output logic [QUEUE_PAIRS-1:0]      arrival_select,
   output logic                        read_error_valid,
   output logic [5:0]                  read_error_queue,
   output logic [2:0]                  read_error_status,
@@ -73,9 +73,11 @@ module nqe_rx #(
   logic [5:0]   packet_vector;
   logic [1:0]   packet_dword;
 
-  logic         reading;
-  logic [5:0]   reading_queue;
-  logic         reading_half;
+  logic                   reading;
+  logic [5:0]             reading_queue;
+  logic [QUEUE_PAIRS-1:0] reading_select;
+  logic                   reading_half;
+  logic                   reading_open;
 
   logic         first;
   logic         completion;
@@ -89,6 +91,8 @@ module nqe_rx #(
   logic         bad_type;
   logic         no_open_read;
   logic         data_good;
+  logic         first_good;
+  logic         later_good;
   logic         beat_good;
   logic [5:0]   beat_queue;
   logic         beat_half;
@@ -140,14 +144,14 @@ module nqe_rx #(
     end
   end
 
-  // doorbells
+  // doorbells, with the queue state checks left to each queue
   assign first            = beat_valid && beat_sop;
   assign doorbell_cq      = packet_index[0];
   assign doorbell_number  = packet_index[6:1];
   assign doorbell_enabled = doorbell_cq ? cq_enabled[doorbell_number] : sq_enabled[doorbell_number];
 
-  assign tail_doorbell_valid = first && packet_doorbell && doorbell_enabled && !doorbell_cq;
-  assign head_doorbell_valid = first && packet_doorbell && doorbell_enabled && doorbell_cq;
+  assign tail_doorbell = first && packet_doorbell && !doorbell_cq;
+  assign head_doorbell = first && packet_doorbell && doorbell_cq;
   assign doorbell_queue      = doorbell_number;
   assign doorbell_value      = beat_data[11:0];
 
@@ -171,16 +175,21 @@ module nqe_rx #(
   // a read closes on its last entry, so beats beyond it are dropped
   assign beat_queue = first ? tag_queue : reading_queue;
   assign beat_half  = first ? 1'b0 : reading_half;
-  assign beat_good  = first ? completion && tag_open && data_good : beat_valid && reading;
+  assign first_good = first && completion && tag_open && data_good;
+  assign later_good = beat_valid && !beat_sop && reading;
+  assign beat_good  = first ? first_good : later_good;
 
-  assign bank_write_valid = beat_good && read_open[beat_queue];
+  assign reading_open = |(reading_select & read_open);
+
+  assign bank_write_valid = first_good || (later_good && reading_open);
   assign bank_write_slot  = read_slot[beat_queue];
   assign bank_write_half  = beat_half;
   assign bank_write_queue = beat_queue;
   assign bank_write_data  = beat_data;
 
-  assign arrival_valid = bank_write_valid && beat_half;
-  assign arrival_queue = beat_queue;
+  // the second half of an entry is never a first beat, so the queue comes straight from its registers
+  assign arrival_valid  = later_good && reading_open && reading_half;
+  assign arrival_select = reading_select;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -194,6 +203,9 @@ module nqe_rx #(
     if (beat_valid) begin
       reading_queue <= beat_queue;
       reading_half  <= !beat_half;
+      for (int q = 0; q < QUEUE_PAIRS; q++) begin
+        reading_select[q] <= beat_queue == 6'(q);
+      end
     end
   end
 

@@ -18,12 +18,12 @@ module nqe_sq_state
   input  logic [5:0]                    queue_number,
   input  logic [QUEUE_PAIRS-1:0]        cq_enabled,
 
-  input  logic                          tail_doorbell_valid,
+  input  logic                          tail_doorbell,
   input  logic [5:0]                    doorbell_queue,
   input  logic [11:0]                   doorbell_value,
 
   input  logic                          arrival_valid,
-  input  logic [5:0]                    arrival_queue,
+  input  logic [QUEUE_PAIRS-1:0]        arrival_select,
   input  logic                          read_error_valid,
   input  logic [5:0]                    read_error_queue,
   input  logic [2:0]                    read_error_status,
@@ -34,7 +34,7 @@ module nqe_sq_state
   input  logic [2:0]                    issue_entries,
 
   input  logic                          grant_valid,
-  input  logic [5:0]                    grant_queue,
+  input  logic [QUEUE_PAIRS-1:0]        grant_select,
   input  logic                          grant_fire,
   output logic [5:0]                    grant_cq,
 
@@ -43,7 +43,6 @@ module nqe_sq_state
   input  logic                          refresh_valid,
   input  logic [5:0]                    refresh_cq,
   input  logic                          refresh_room,
-  input  logic [QUEUE_PAIRS-1:0]        cq_room,
   output logic                          refresh_request,
   output logic [5:0]                    refresh_request_cq,
 
@@ -73,45 +72,79 @@ module nqe_sq_state
   logic [QUEUE_PAIRS-1:0][5:0]  binding;
   logic [QUEUE_PAIRS-1:0]       drained;
   logic [QUEUE_PAIRS-1:0][6:0]  bound_count;
+  logic [QUEUE_PAIRS-1:0]       tail_bad;
 
-  logic        tail_ok;
   logic        tail_error;
+  logic [11:0] arrival_fetch;
+  logic [11:0] arrival_size;
   logic [11:0] arrival_next;
+  logic [11:0] grant_head;
+  logic [11:0] grant_size;
   logic [11:0] head_next;
   logic        sq_enable;
   logic        sq_disable;
   logic        attribute_write;
   logic [5:0]  enable_cq;
-  logic        enable_room;
-  logic        drain_found;
-  logic [5:0]  drain_queue;
-  logic        drain_report;
-  logic [5:0]  drain_cq;
+  logic                   drain_found;
+  logic [5:0]             drain_pick;
+  logic                   drain_valid;
+  logic [QUEUE_PAIRS-1:0] drain_select;
+  logic [5:0]             drain_queue;
+  logic [5:0]             drain_cq;
+  logic                   drain_report;
+  logic                   error_valid;
+  logic [15:0]            error_data;
 
-  // shared checks and pointer increments
-  assign tail_ok    = doorbell_value <= queue_size[doorbell_queue];
-  assign tail_error = tail_doorbell_valid && !tail_ok;
+  // shared pointer increments, selected by the one-hot queue
+  always_comb begin
+    arrival_fetch = 12'd0;
+    arrival_size  = 12'd0;
+    grant_head    = 12'd0;
+    grant_size    = 12'd0;
+    grant_cq      = 6'd0;
+    for (int q = 0; q < QUEUE_PAIRS; q++) begin
+      arrival_fetch = arrival_fetch | ({12{arrival_select[q]}} & fetch_pointer[q]);
+      arrival_size  = arrival_size | ({12{arrival_select[q]}} & queue_size[q]);
+      grant_head    = grant_head | ({12{grant_select[q]}} & head_pointer[q]);
+      grant_size    = grant_size | ({12{grant_select[q]}} & queue_size[q]);
+      grant_cq      = grant_cq | ({6{grant_select[q]}} & binding[q]);
+    end
+  end
 
-  assign arrival_next = fetch_pointer[arrival_queue] == queue_size[arrival_queue] ? 12'd0 : fetch_pointer[arrival_queue] + 12'd1;
-  assign head_next    = head_pointer[grant_queue] == queue_size[grant_queue] ? 12'd0 : head_pointer[grant_queue] + 12'd1;
+  assign arrival_next = arrival_fetch == arrival_size ? 12'd0 : arrival_fetch + 12'd1;
+  assign head_next    = grant_head == grant_size ? 12'd0 : grant_head + 12'd1;
 
-  assign grant_cq = binding[grant_queue];
+  assign tail_error = |tail_bad;
 
   assign sq_enable       = queue_enable && !queue_cq;
   assign sq_disable      = queue_disable && !queue_cq;
   assign attribute_write = context_write && !context_cq && context_attributes;
   assign enable_cq       = binding[queue_number];
-  assign enable_room     = cq_room[enable_cq];
 
-  // a new SQ may find its CQ's room flag masked, so a refresh follows the enable
+  // a new SQ starts without room and takes its CQ's flag from the refresh that follows the enable
   assign refresh_request    = sq_enable;
   assign refresh_request_cq = enable_cq;
 
-  // one drained queue reported per cycle
-  assign {drain_found, drain_queue} = lowest_set_64(64'(drained));
+  // drained queue picked a cycle ahead, and reported only if it is still drained
+  assign {drain_found, drain_pick} = lowest_set_64(64'(drained));
 
-  assign drain_report = drain_found && !tail_error && !read_error_valid;
-  assign drain_cq     = binding[drain_queue];
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_valid <= 1'b0;
+    end else begin
+      drain_valid <= drain_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_queue <= drain_pick;
+    drain_cq    <= binding[drain_pick];
+    for (int q = 0; q < QUEUE_PAIRS; q++) begin
+      drain_select[q] <= drain_pick == 6'(q);
+    end
+  end
+
+  assign drain_report = drain_valid && !error_valid && |(drain_select & drained);
 
   for (genvar q = 0; q < QUEUE_PAIRS; q++) begin : queue
     logic        doorbell_hit;
@@ -158,16 +191,23 @@ module nqe_sq_state
     logic [8:0]  commands;
     logic        enabled;
     logic        draining;
+    logic        doorbell_match;
+    logic        tail_fits;
     logic        cq_on;
     logic        room;
     logic        fetch_ok;
     logic        dispatch_ok;
 
-    assign doorbell_hit  = tail_doorbell_valid && tail_ok && doorbell_queue == 6'(q);
-    assign arrival_hit   = arrival_valid && arrival_queue == 6'(q);
+    // each queue checks a tail doorbell against its own size
+    assign doorbell_match = tail_doorbell && doorbell_queue == 6'(q) && enabled;
+    assign tail_fits      = doorbell_value <= size;
+    assign doorbell_hit   = doorbell_match && tail_fits;
+    assign tail_bad[q]    = doorbell_match && !tail_fits;
+
+    assign arrival_hit   = arrival_valid && arrival_select[q];
     assign error_hit     = read_error_valid && read_error_queue == 6'(q);
     assign issue_hit     = issue_valid && issue_queue == 6'(q);
-    assign grant_hit     = grant_valid && grant_queue == 6'(q);
+    assign grant_hit     = grant_valid && grant_select[q];
     assign fire_hit      = grant_fire && grant_hit;
     assign complete_hit  = complete_valid && complete_queue == 6'(q);
     assign enable_hit    = sq_enable && queue_number == 6'(q);
@@ -329,7 +369,7 @@ module nqe_sq_state
         end else if (disable_hit) begin
           enabled  <= 1'b0;
           draining <= 1'b1;
-        end else if (drain_report && drain_queue == 6'(q)) begin
+        end else if (drain_report && drain_select[q]) begin
           draining <= 1'b0;
         end
 
@@ -344,7 +384,7 @@ module nqe_sq_state
         if (loss_hit) begin
           room <= 1'b0;
         end else if (enable_hit) begin
-          room <= enable_room;
+          room <= 1'b0;
         end else if (refresh_hit) begin
           room <= refresh_room;
         end
@@ -394,20 +434,26 @@ module nqe_sq_state
     assign cq_bound[c] = bound_count[c] != 7'd0;
   end
 
-  // events
+  // events: a doorbell and a read completion never share a cycle, and the error
+  // register keeps the error check out of the drain update
   always_ff @(posedge clk) begin
     if (reset) begin
+      error_valid <= 1'b0;
       event_valid <= 1'b0;
     end else begin
-      event_valid <= tail_error || read_error_valid || drain_report;
+      error_valid <= tail_error || read_error_valid;
+      event_valid <= error_valid || drain_report;
     end
   end
 
   always_ff @(posedge clk) begin
     if (tail_error) begin
-      event_data <= {4'd2, 4'd0, 1'b0, doorbell_queue, 1'b0};
-    end else if (read_error_valid) begin
-      event_data <= {4'd5, 1'b0, read_error_status, 2'd0, read_error_queue};
+      error_data <= {4'd2, 4'd0, 1'b0, doorbell_queue, 1'b0};
+    end else begin
+      error_data <= {4'd5, 1'b0, read_error_status, 2'd0, read_error_queue};
+    end
+    if (error_valid) begin
+      event_data <= error_data;
     end else begin
       event_data <= {4'd3, 6'd0, drain_queue};
     end

@@ -72,8 +72,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/nqe_func.sdc",
-      "constraints/nqe_shift.sdc"
+      "constraints/nqe_func.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,35 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG = signoff/nqe.toml
+SIGNOFF_BUILD ?= build/signoff-runs
+PYTHON ?= python3
+
+.PHONY: all bench mutants coverage early ci signoff model-test help
+
+all: place
+
+include flow/flow.mk
+-include model/model.mk
+-include scripts/checks.mk
+
+# function checks
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_BUILD)/bench
+
+mutants:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_BUILD)/mutants
+
+coverage:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_BUILD)/coverage
+
+# constraints and taps on the placed database
+early: gpl
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_BUILD)/early
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,2 @@
+# cells added by repair and buffering come without supply connections
+global_connect

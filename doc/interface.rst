@@ -548,7 +548,10 @@ and a free count of ``QSIZE``. The engine refuses, drops and reports:
 SQ 0 must be bound to CQ 0, and an SQ's size, binding and class cannot change
 while it is enabled or draining.
 
-Disabling an SQ stops fetching and drops its buffered entries. Its open read
+Disabling an SQ stops fetching and drops its buffered entries. The disable
+takes effect within 10 cycles of the packet's acceptance, so an entry read or
+a command of the queue may still leave in that time, and it is then handled as
+one that left before the disable. Its open read
 stays open until its last byte or an error arrives, and the data is dropped.
 Commands already dispatched complete normally. The drain is reported once the
 open read has closed and no command of the queue is outstanding, and the queue

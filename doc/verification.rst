@@ -31,7 +31,7 @@ run works at the falling edge and only queues requests for the models.
    * - Model
      - Behaviour
    * - host
-     - Keeps SQs and CQs at page-aligned bases above 4 GiB. Dword 1 of every entry holds the queue, a generation that changes when the queue is created again, and the entry index, and the other dwords are derived from them. The command identifier is the index times an odd constant plus a queue term, so it is unique among the entries outstanding on a queue. The host rings a tail doorbell per four entries, or earlier when it has no more entries to post or the SQ is full, and it takes SQ room from the SQHD of the entries it has received. It consumes completion entries as they are written and rings the CQ head doorbell per four entries, or after a flush interval.
+     - Keeps SQs and CQs at page-aligned 64-bit bases whose high dword is a hash of the queue, its generation and the seed, so that every address bit is exercised and no two CQs overlap. Dword 1 of every entry holds the queue, a generation that changes when the queue is created again, and the entry index, and the other dwords are derived from them. The command identifier is the index times an odd constant plus a queue term, so it is unique among the entries outstanding on a queue. The host rings a tail doorbell per four entries, or earlier when it has no more entries to post or the SQ is full, and it takes SQ room from the SQHD of the entries it has received. It consumes completion entries as they are written and rings the CQ head doorbell per four entries, or after a flush interval. In one run it also stops consuming a CQ for 200 to 1,200 cycles at random moments.
    * - transaction layer
      - Answers each entry read after the run's latency with CplD packets of two beats per entry, split at random 64-byte boundaries (or at every entry) and interleaved with the packets of other reads, never beat by beat. A read can be answered with an error Cpl after a chosen number of entries. Reads are dropped when ``pcie_engine_up`` falls. ``pcie_tx_ready`` stalls at random and ``pcie_rx_valid`` has random gaps between packets and, in one run, inside them.
    * - back ends
@@ -39,7 +39,7 @@ run works at the falling edge and only queues requests for the models.
    * - firmware and return link
      - Sends configuration packets with random bits in the unused fields, merged at random with the back-end completions and with random gaps on ``ret_valid``.
    * - MSI-X host
-     - Writes the table through ``pcie_rx`` with a distinct address and data for every vector (address low bits 1:0 set at random, vector control bits 31:1 random) and matches every message to its vector.
+     - Writes the table through ``pcie_rx`` with a distinct address and data for every vector (both address dwords hashed, address low bits 1:0 set at random, vector control bits 31:1 random) and matches every message to its vector.
 
 Checks made in every run
 ------------------------
@@ -65,6 +65,8 @@ accepted. The checks are:
   boundary or the Max Read Request Size, and zero data. Where a run rings a
   doorbell on a quiet queue, the entry count must be exactly the least of the
   limits in :doc:`interface` (Entry flow).
+- Read completions: an entry counts as received once its second beat is
+  accepted, so that it may be dispatched before the rest of its packet.
 - Commands: four beats on consecutive cycles with ``sop`` on the first only,
   sent against a credit, from an enabled queue, in queue order, not before
   the entry was read, equal to the host's entry with the command identifier
@@ -74,9 +76,9 @@ accepted. The checks are:
   phase, dword 1 zero, the SQ identifier, command identifier, status and
   dword 0 of a command whose back-end completion was accepted, in the order
   those completions were accepted (Asynchronous Event Requests aside), never
-  overfilling the CQ. SQHD must be a head the engine could have had: past the
-  completed command, not behind an earlier SQHD of the queue, and not past
-  the entries read.
+  in a slot that the host has not released by a head doorbell. SQHD must be
+  a head the engine could have had: past the completed command, not behind
+  an earlier SQHD of the queue, and not past the entries read.
 - MSI-X messages: only to a programmed vector, never while the vector or the
   function is masked, never before an entry that triggers them, and after
   every trigger a message within 4,000 cycles. A pending vector triggers when
@@ -85,6 +87,9 @@ accepted. The checks are:
   within 200 cycles (drain events within 400 cycles of the drain conditions
   holding in the bench). Detail bits that :doc:`interface` leaves undefined
   are not compared.
+- Where a run enables it, no SQ may wait 3,000 cycles with an entry
+  received, a free slot in its CQ, a free tag and a credit on some link
+  without a grant.
 - At the end of a run every posted command has been completed and written,
   every CQ head rung, every read closed, every expected message sent, and the
   engine stays quiet for 64 cycles.
@@ -112,24 +117,24 @@ The finding numbers refer to the first table of :doc:`design_review`, and
      - Exact entry counts, back ends used in round-robin order, latency figures.
      -
    * - ``wrap``
-     - QSIZE 1 admin and I/O queue pairs wrapping several times, a QSIZE 4095 SQ and CQ each taking 4,100 and more entries, completions split at every entry and interleaved, then fetch indexes 61 to 63 and 126 to 127 on a 128-entry SQ with Max Read Request Sizes of 256 and 128 bytes.
-     - Phase inversion on every wrap, both large queues wrapped, exact read lengths at 4 KiB boundaries and at the queue's end.
+     - QSIZE 1 admin and I/O queue pairs wrapping several times, a QSIZE 4095 SQ and CQ each taking 4,100 and more entries, completions split at every entry and interleaved, then fetch indexes 61 to 63 and 126 to 127 on a 128-entry SQ with Max Read Request Sizes of 256 and 128 bytes. After a reset, all 44 queue pairs with SQs of 16 to 64 entries and CQs of 8 to 16 entries, head doorbells per six entries. Six rounds of 1 to 3 entries per queue, then eight rounds in which every CQ is held full while the prefetch slots of its SQ fill, with the head at each slot position twice, then 64 entries per queue while a quarter of the CQs at a time is not consumed until each has filled, with random consumption pauses on all of them.
+     - Phase inversion on every wrap, both large queues wrapped, exact read lengths at 4 KiB boundaries and at the queue's end. Exact read lengths on every queue, with reads starting at every slot position. No entry lost or sent twice when dispatch resumes from full slots. Every small CQ filled at least twice and wrapped at least twice, no slot written before the host released it, and no SQ stalled while its CQ had room.
      - 1, 2
    * - ``arbitration``
      - Admin, two urgent, five high, three medium and three low queues with 14 commands each (HPW 2, MPW 1, LPW 0, later 0, 2, 1), all buffers filled before one credit at a time is given on a rotating link, 64 cycles apart. Two high SQs share a CQ of QSIZE 3 that the host does not consume until 120 grants have passed.
      - Every grant equals the prediction of :doc:`interface` (Dispatch): admin first, urgent next, weighted round robin by class, round robin inside a class, no grant to a queue whose CQ is full. Weight changes take effect at the next round. The grant shares therefore match the weights exactly, with no tolerance.
      - 4
    * - ``interrupts``
-     - THR 3 with spaced single commands, the admin CQ, a CQ sharing a vector, TIME 3 with TICK 40, a masked vector whose table entry changes before unmasking, the function mask, a CQ with interrupts disabled, then THR 1 on seven queues at once.
-     - Exact message counts per vector in each phase, the timer message within (TIME - 1) x TICK to TIME x TICK cycles plus 200, the pending message sent once on unmask with the new table entry.
+     - THR 3 with spaced single commands, the admin CQ, a CQ sharing a vector, TIME 3 with TICK 40, a masked vector whose table entry changes before unmasking, the function mask, a CQ with interrupts disabled, then THR 1 on seven queues at once. CQ 7 is then created again on vector 0 with THR 2 and TIME 10 (TICK 40), and an admin entry arrives while its count is open. Last, all 43 I/O CQs on their own vectors with THR 2, then THR 255 with TIME 40 (TICK 40), then THR 3 with the same timer.
+     - Exact message counts per vector in each phase, the timer message within (TIME - 1) x TICK to TIME x TICK cycles plus 200, the pending message sent once on unmask with the new table entry. On vector 0, a timer message, a count message and a restart by the admin entry, with exact counts. Every vector sends by count and by timer.
      -
    * - ``reset``
      - 16 queues in traffic with DSTRD 1, a Max Read Request Size of 128 bytes and THR 1, reset for 7 cycles with reads and commands in flight, then a doorbell, a credit pulse on link 0 and an invalid return-link packet in the first cycle out of reset. The back-end completions of up to 12 commands sent before the reset are then returned. Queues are created again without rewriting the MSI-X table.
      - No transfer accepted in reset, all three first-cycle transfers accepted in that cycle, one event each for the doorbell and the packet, code 6 for each stale completion, settings back to reset values (stride 4, reads of four entries), the first command on link 0 alone, masks set and pending messages sent with the kept table entries after unmasking.
      - 8, second reading 1
    * - ``config``
-     - 23 queues in traffic (latency 80, turnaround 120). An SQ is enabled before its CQ, a queue that is not enabled is disabled, SQ 5 is disabled with a read open and commands outstanding, followed by attribute, base, enable and disable packets to it and a disable of its CQ. After the drains the queues are created again with new sizes and bases. Writes to live queues, a quiet disable of SQ 9 and weight and coalescing changes in flight follow.
-     - Every refusal (code 7) and drain (codes 3 and 4) as :doc:`interface` (Queue configuration) predicts, no command or read from a disabled queue, read data for it dropped. While THR changes in flight, messages are only checked not to outnumber entries.
+     - 23 queues in traffic (latency 80, turnaround 120). An SQ is enabled before its CQ, a queue that is not enabled is disabled, SQ 5 is disabled with a read open and commands outstanding, followed by attribute, base, enable and disable packets to it and a disable of its CQ. After the drains the queues are created again with new sizes and bases. Writes to live queues, a quiet disable of SQ 9 and weight and coalescing changes in flight follow. Then all 44 queue pairs are in use, and every SQ is disabled while its commands are held at the back ends and many of its reads are open. ``pcie_tx_ready`` is held low while the completions return and every CQ is disabled, and for 600 cycles after. Last, for DSTRD 0 to 3 in turn, only the even or only the odd queues are created (CQs of QSIZE 81h or 901h), and every SQ tail and CQ head doorbell is written (a disabled CQ with its old head as the value), with one offset past the last queue and one between doorbells.
+     - Every refusal (code 7) and drain (codes 3 and 4) as :doc:`interface` (Queue configuration) predicts, no command or read from a disabled queue, read data for it dropped. While THR changes in flight, messages are only checked not to outnumber entries. No SQ drain before its reads close and its commands complete, and no CQ drain while one of its entries is still in the block. An event for each doorbell of a disabled queue at every stride, and none for the enabled ones.
      - 7, second reading 4
    * - ``errors``
      - DSTRD 1. Tail beyond QSIZE, head beyond the built tail, valid no-op doorbells with bits 31:12 set, doorbells of disabled and missing queues, a misaligned offset, offsets outside both regions, byte enables ``7h``, a length of 2. Read errors with status 4 after two entries, status 1 at once and status 7 after one entry. Completions with no open read, return-link completions with unknown tags, inbound types ``20h``, ``00h`` and ``4Bh``, return-link types 0, 9, 11 and 15. Then two invalid packets a cycle for 32 cycles.
@@ -201,8 +206,15 @@ and each point should be settled in the specification.
 - Completion entries are expected in the order their back-end completions
   were accepted on the return link, since entries leave in the order they are
   built.
-- Up to two commands of an SQ may still be sent within 10 cycles after the
-  packet disabling it is accepted, since they may have been granted already.
+- Up to two commands of an SQ may still start (first beat) within 10 cycles
+  after the packet disabling it is accepted, since they may have been granted
+  already. An entry read of the queue accepted on ``pcie_tx`` in the same
+  10 cycles is taken as a read that was open at the disable, so its data are
+  dropped and the drain waits for it. :doc:`interface` does not say when a
+  disable takes effect.
+- An entry that leaves while a vector's timer may be expiring can be counted
+  in either period, so the runs that combine a threshold with a timer keep
+  TIME x TICK well beyond the spread of one queue's entries.
 - The SQHD of an Asynchronous Event Request completion and of a queue that is
   draining is only checked to lie inside the queue.
 - A read error on a queue that is draining is not produced, since whether it

@@ -85,6 +85,8 @@ module nqe_tb;
   int head_batch;
   int head_flush;
   int drive_junk;
+  int consume_pause;
+  int stall_limit;
 
   int cycle;
   int errors;
@@ -156,6 +158,8 @@ module nqe_tb;
   int cq_last_ring[QUEUES];
   int cq_drain_ready[QUEUES];
   bit cq_hold[QUEUES];
+  int cq_pause_until[QUEUES];
+  int cq_fills[QUEUES];
 
   // host reads
   bit rd_open[QUEUES];
@@ -170,6 +174,8 @@ module nqe_tb;
   bit rd_discard[QUEUES];
   int plan_error_after[QUEUES];
   int plan_error_status[QUEUES];
+  int read_starts[QUEUES];
+  int reads_at_disable;
 
   // commands at the back ends and completions on their way to the host
   int rec_next;
@@ -287,6 +293,7 @@ module nqe_tb;
   bit arb_alive[2];
   int arb_count[2][4];
   int arb_grants[5];
+  int stall_since[QUEUES];
   bit link_check;
   int link_pointer;
   int expect_link;
@@ -626,6 +633,7 @@ module nqe_tb;
     sq_exact[q] = 0;
     sq_db_cycle[q] = -1;
     host_target[q] = 0;
+    read_starts[q] = 0;
   endfunction
 
   function automatic void cq_clear(input int q);
@@ -679,6 +687,7 @@ module nqe_tb;
           sq_drain_ready[q] = -1;
           sq_disable_cycle[q] = cycle;
           rd_discard[q] = rd_open[q];
+          reads_at_disable += rd_open[q];
           host_target[q] = sq_written[q];
           host_queued[q] = 0;
         end
@@ -885,12 +894,15 @@ module nqe_tb;
     rx_hold = 0;
     rx_beat++;
     rx_beats_total++;
+
+    // an entry is in its slot once its second beat is in, before the rest of the packet
+    if (rx_kind == 2 && rx_beat % 2 == 0)
+      deliver_entries(rx_queue, 1);
     if (rx_beat < rx_beats)
       return;
     rx_active = 0;
     case (rx_kind)
       1: inbound_write(rx_offset, rx_value, rx_be, rx_length, rx_abs);
-      2: deliver_entries(rx_queue, rx_entries);
       3: read_error(rx_queue, rx_header[34:32]);
       default:
         if (rx_event_mask != 0)
@@ -907,6 +919,7 @@ module nqe_tb;
     int index;
     int expected;
     logic [63:0] address;
+    bit late;
     q = header[31:24];
     n = header[17:8] / 16;
     address = header[127:64];
@@ -920,7 +933,9 @@ module nqe_tb;
       fail($sformatf("entry read of %0d dwords for SQ %0d", header[17:8], q));
       return;
     end
-    if (!sq_on[q]) begin
+    // a read decided before the disable took effect is treated as open at the disable, and its data dropped
+    late = sq_drain[q] && cycle - sq_disable_cycle[q] <= 10;
+    if (!sq_on[q] && !late) begin
       fail($sformatf("entry read for SQ %0d, which is not enabled", q));
       return;
     end
@@ -961,6 +976,7 @@ module nqe_tb;
         worst_doorbell_latency = cycle - sq_db_cycle[q];
     end
     sq_db_cycle[q] = -1;
+    read_starts[q] |= 1 << (sq_fetch[q] % 4);
     rd_open[q] = 1;
     rd_due[q] = cycle + host_latency + rand_below(host_jitter + 1);
     rd_gen[q] = sq_gen[q];
@@ -968,7 +984,7 @@ module nqe_tb;
     rd_count[q] = n;
     rd_sent[q] = 0;
     rd_got[q] = 0;
-    rd_discard[q] = 0;
+    rd_discard[q] = late;
     rd_error_after[q] = plan_error_after[q] > n - 1 ? n - 1 : plan_error_after[q];
     rd_error_status[q] = plan_error_status[q];
     plan_error_after[q] = -1;
@@ -1054,7 +1070,8 @@ module nqe_tb;
         sq_host_head[sqid] = head;
     end
     if (cq_tail[c] + 1 - cq_head[c] > cq_qsize[c])
-      fail($sformatf("CQ %0d overflows: tail %0d head %0d size %0d", c, cq_tail[c] + 1, cq_head[c], size));
+      fail($sformatf("CQ %0d slot %0d written before the host released it (tail %0d head %0d size %0d)", c, slot,
+                     cq_tail[c] + 1, cq_head[c], size));
     if (cq_committed[c] > cq_qsize[c])
       fail($sformatf("CQ %0d holds more than %0d entries", c, cq_qsize[c]));
     cq_tail[c]++;
@@ -1193,7 +1210,8 @@ module nqe_tb;
       fail($sformatf("link %0d command from unknown queue %0d", link, q));
       return;
     end
-    late = sq_drain[q] && cycle - sq_disable_cycle[q] <= 10 && sq_late[q] < 2;
+    // the window runs to the first beat, three cycles before this last one
+    late = sq_drain[q] && cycle - 3 - sq_disable_cycle[q] <= 10 && sq_late[q] < 2;
     if (!sq_on[q] && !late) begin
       fail($sformatf("link %0d command from SQ %0d, which is not enabled", link, q));
       return;
@@ -1256,7 +1274,10 @@ module nqe_tb;
       cq_committed[cq]++;
       if (cq_committed[cq] > cq_qsize[cq])
         fail($sformatf("SQ %0d granted with CQ %0d already holding or owed %0d entries", q, cq, cq_qsize[cq]));
+      if (cq_committed[cq] == cq_qsize[cq])
+        cq_fills[cq]++;
     end
+    stall_since[q] = -1;
     sq_dispatch[q]++;
     sq_outstanding[q]++;
     cq_outstanding[cq]++;
@@ -1375,6 +1396,35 @@ module nqe_tb;
       fail_repeated("ret_ready", "ret_ready low with no completion in the engine");
   endfunction
 
+  // an SQ with an entry at its head, room in its CQ, a free tag and a credit must not wait for ever
+  function automatic void check_stalls();
+    int free_tags;
+    bit credit;
+    int c;
+    if (stall_limit == 0)
+      return;
+    free_tags = 0;
+    for (int t = 0; t < TAGS; t++)
+      if (tag_rec[t] < 0)
+        free_tags++;
+    credit = 0;
+    for (int n = 0; n < link_count; n++)
+      if (be_engine_credits[n] > 0)
+        credit = 1;
+    for (int q = 0; q < queue_count; q++) begin
+      c = sq_cq[q];
+      if (!credit || free_tags == 0 || !sq_on[q] || sq_delivered[q] <= sq_dispatch[q] || cq_committed[c] >= cq_qsize[c])
+        stall_since[q] = -1;
+      else if (stall_since[q] < 0)
+        stall_since[q] = cycle;
+      else if (cycle - stall_since[q] > stall_limit) begin
+        fail($sformatf("SQ %0d not granted for %0d cycles with an entry ready and %0d free slots in CQ %0d", q,
+                       stall_limit, cq_qsize[c] - cq_committed[c], c));
+        stall_since[q] = -1;
+      end
+    end
+  endfunction
+
   function automatic void monitor_be();
     for (int n = 0; n < link_count; n++) begin
       if (be_cmd_credit[n])
@@ -1447,8 +1497,12 @@ module nqe_tb;
   function automatic void consume_step();
     int size;
     for (int c = 0; c < queue_count; c++) begin
-      if (!cq_on[c] || cq_hold[c])
+      if (!cq_on[c] || cq_hold[c] || cycle < cq_pause_until[c])
         continue;
+      if (consume_pause > 0 && rand_below(10000) < consume_pause) begin
+        cq_pause_until[c] = cycle + 200 + rand_below(1000);
+        continue;
+      end
       cq_consumed[c] = cq_tail[c];
       if (cq_consumed[c] - cq_head_rung[c] >= head_batch ||
           (cq_consumed[c] > cq_head_rung[c] && cycle - cq_last_ring[c] > head_flush)) begin
@@ -1737,6 +1791,7 @@ module nqe_tb;
         event_seen(ret_evt_data);
       check_event_deadlines();
       check_interrupt_deadlines();
+      check_stalls();
     end else begin
       tx_wait = 0;
       for (int n = 0; n < link_count; n++)
@@ -1835,12 +1890,17 @@ module nqe_tb;
     fw_send({4'(RET_SETTINGS), 53'h0, fmask, 1'b0, 3'(mrrs_code), 2'(dstrd)} | (random_bits() & 64'h0FFF_FFFF_FFFF_FF80));
   endtask
 
+  // the high dword is a bijective hash of queue and generation, so that no two CQs overlap
   function automatic logic [63:0] sq_address(input int q, input int generation);
-    return 64'h0000_0A00_0000_0000 + (64'(q) << 24) + (64'(generation % 8) << 21) + (64'(seed % 16) << 12);
+    logic [31:0] high;
+    high = mix(32'(seed * 65536 + q * 1024 + generation) ^ 32'h5A5A_0000);
+    return {high, 32'h0} + (64'(q) << 24) + (64'(generation % 8) << 21) + (64'(seed % 16) << 12);
   endfunction
 
   function automatic logic [63:0] cq_address(input int c, input int generation);
-    return 64'h0000_0B80_0000_0000 + (64'(c) << 24) + (64'(generation % 8) << 20) + (64'(seed % 8) << 12);
+    logic [31:0] high;
+    high = mix(32'(seed * 65536 + c * 1024 + generation) ^ 32'hC3C3_0000);
+    return {high, 32'h0} + (64'(c) << 24) + (64'(generation % 8) << 20) + (64'(seed % 8) << 12);
   endfunction
 
   task automatic write_register(input int offset, input logic [31:0] value);
@@ -1849,9 +1909,10 @@ module nqe_tb;
 
   task automatic setup_vector(input int v);
     logic [31:0] low;
-    low = 32'hFEE0_0000 | (v << 4) | 32'(rand_below(4));
+    low = mix(32'(seed * 64 + v) ^ 32'h7777_0000);
+    low = {low[31:10], 6'(v), low[3:2], 2'(rand_below(4))};
     write_register(32'h2000 + 16 * v, low);
-    write_register(32'h2000 + 16 * v + 4, 32'h0000_0001 + v);
+    write_register(32'h2000 + 16 * v + 4, mix(32'(seed * 64 + v) ^ 32'h1111_0000));
     write_register(32'h2000 + 16 * v + 8, 32'h0004_0000 + v * 17 + seed);
     write_register(32'h2000 + 16 * v + 12, {31'(rand_below(32'h7fffffff)), 1'b0});
   endtask
@@ -1970,6 +2031,9 @@ module nqe_tb;
       sq_disable_cycle[q] = 0;
       sq_drain_ready[q] = -1;
       host_pause[q] = 0;
+      stall_since[q] = -1;
+      cq_pause_until[q] = 0;
+      cq_fills[q] = 0;
       cq_base[q] = '0;
       cq_qsize[q] = 1;
       cq_vector[q] = 0;
@@ -2013,6 +2077,7 @@ module nqe_tb;
     for (int c = 0; c < 16; c++)
       ev_seen[c] = 0;
     arb_check = 0;
+    reads_at_disable = 0;
     for (int c = 0; c < 5; c++)
       arb_grants[c] = 0;
     link_check = 0;
@@ -2099,6 +2164,8 @@ module nqe_tb;
     head_batch = 4;
     head_flush = 48;
     drive_junk = 1;
+    consume_pause = 0;
+    stall_limit = 0;
     init_state();
     fork
       forever #(period_ns / 2.0) clk = ~clk;

@@ -41,6 +41,37 @@
     return count;
   endfunction
 
+  function automatic int draining_queues();
+    int count;
+    count = 0;
+    for (int q = 0; q < queue_count; q++)
+      count += sq_drain[q] + cq_drain[q];
+    return count;
+  endfunction
+
+  task automatic wait_drains(input int limit);
+    int start;
+    start = cycle;
+    while (draining_queues() != 0 && cycle - start < limit)
+      @(negedge clk);
+  endtask
+
+  // SQs first, since a CQ with a bound SQ cannot be disabled
+  task automatic remove_queues(input int first, input int last);
+    for (int q = first; q <= last; q++)
+      if (sq_on[q])
+        disable_queue(q, 0);
+    fw_wait();
+    wait_drains(4000);
+    for (int c = first; c <= last; c++)
+      if (cq_on[c])
+        disable_queue(c, 1);
+    fw_wait();
+    wait_drains(4000);
+    if (draining_queues() != 0)
+      fail($sformatf("%0d queues still draining after 4000 cycles", draining_queues()));
+  endtask
+
   task automatic expect_messages(input int vector, input int count);
     if (irq_sent[vector] != count)
       fail($sformatf("vector %0d sent %0d messages, expected %0d", vector, irq_sent[vector], count));
@@ -156,7 +187,7 @@
     turnaround = 12;
     turnaround_jitter = 24;
     split_mode = 1;
-    max_cycles = 100000;
+    max_cycles = 160000;
     bring_up(8);
     send_settings(0, 1, 0);
     send_coalescing(0, 0, 90000);
@@ -202,6 +233,113 @@
     post(1, 5);
     post(0, 3);
     wait_idle(20000);
+    small_cqs();
+  endtask
+
+  function automatic bit group_full(input int turn, input int fills_before[QUEUES]);
+    for (int c = turn % 4; c < queue_count; c += 4)
+      if (cq_fills[c] == fills_before[c] && cq_committed[c] < cq_qsize[c] && sq_dispatch[c] < host_target[c] + host_queued[c])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit every_cq_full();
+    for (int q = 0; q < queue_count; q++)
+      if (cq_committed[sq_cq[q]] < cq_qsize[sq_cq[q]] || rd_open[q])
+        return 0;
+    return 1;
+  endfunction
+
+  // every queue pair with a CQ of 8 to 16 entries, so that every CQ wraps and fills
+  task automatic small_cqs();
+    int fills_before[QUEUES];
+    int start;
+    int full_heads;
+    int head;
+    bring_up(8);
+    head_batch = 6;
+    head_flush = 600;
+    send_settings(0, 1, 0);
+    send_weights(1, 2, 0);
+    send_coalescing(3, 0, 90000);
+    for (int c = 0; c < queue_count; c++) begin
+      setup_vector(c);
+      create_cq(c, 7 + rand_below(9), c, 1, cq_address(c, 1));
+    end
+    for (int q = 0; q < queue_count; q++)
+      create_sq(q, 15 + rand_below(49), q, q == 0 ? 0 : (q % 11 == 1 ? 0 : 1 + q % 3), sq_address(q, 1));
+    fw_wait();
+    host_wait();
+
+    // reads of 1 to 3 entries on quiet queues, starting at every slot
+    for (int round = 0; round < 6; round++) begin
+      for (int q = 0; q < queue_count; q++) begin
+        sq_exact[q] = 1;
+        post(q, 1 + (round + q) % 3);
+      end
+      wait_idle(8000);
+      for (int q = 0; q < queue_count; q++)
+        if (sq_exact[q])
+          fail($sformatf("SQ %0d read never checked", q));
+    end
+    for (int q = 0; q < queue_count; q++)
+      if (read_starts[q] != 15)
+        fail($sformatf("bench: reads of SQ %0d started only at slots %04b", q, read_starts[q]));
+
+    // slots held behind a full CQ, with the head at each slot in turn
+    stall_limit = 3000;
+    full_heads = 0;
+    for (int round = 0; round < 8; round++) begin
+      head = round % 4;
+      for (int q = 0; q < queue_count; q++)
+        post(q, positive_mod(head - sq_dispatch[q] - cq_qsize[q], 4));
+      wait_idle(8000);
+      for (int c = 0; c < queue_count; c++)
+        cq_hold[c] = 1;
+      for (int q = 0; q < queue_count; q++)
+        post(q, cq_qsize[q] + 6);
+      start = cycle;
+      while (!every_cq_full() && cycle - start < 4000)
+        @(negedge clk);
+      wait_cycles(50);
+
+      // a read cut at the queue's end or a 4 KiB boundary, or a host short of SQ room, can leave fewer slots used
+      for (int q = 0; q < queue_count; q++)
+        full_heads += sq_delivered[q] - sq_dispatch[q] == 4 && sq_dispatch[q] % 4 == head;
+      for (int c = 0; c < queue_count; c++)
+        cq_hold[c] = 0;
+      wait_idle(20000);
+    end
+    $display("wrap: %0d of %0d stalls with all four slots full", full_heads, 8 * queue_count);
+    if (full_heads < 2 * queue_count)
+      fail($sformatf("bench: only %0d stalls with all four slots full", full_heads));
+
+    // a quarter of the CQs held at a time until each fills, with random pauses besides
+    consume_pause = 6;
+    for (int c = 0; c < queue_count; c++)
+      cq_fills[c] = 0;
+    for (int turn = 0; turn < 8; turn++) begin
+      for (int q = 0; q < queue_count; q++)
+        post(q, q % 4 == turn % 4 ? 20 : 4);
+      for (int c = turn % 4; c < queue_count; c += 4) begin
+        fills_before[c] = cq_fills[c];
+        cq_hold[c] = 1;
+      end
+      start = cycle;
+      while (!group_full(turn, fills_before) && cycle - start < 3000)
+        @(negedge clk);
+      for (int c = turn % 4; c < queue_count; c += 4)
+        cq_hold[c] = 0;
+    end
+    wait_idle(40000);
+    consume_pause = 0;
+    stall_limit = 0;
+    $display("wrap: CQ fills %0d %0d %0d %0d ... %0d, entries %0d %0d %0d %0d ... %0d", cq_fills[0], cq_fills[1],
+             cq_fills[2], cq_fills[3], cq_fills[43], cq_tail[0], cq_tail[1], cq_tail[2], cq_tail[3], cq_tail[43]);
+    for (int c = 0; c < queue_count; c++)
+      if (cq_fills[c] < 2 || cq_tail[c] < 2 * (cq_qsize[c] + 1))
+        fail($sformatf("bench: CQ %0d of %0d entries filled %0d times and took %0d entries", c, cq_qsize[c] + 1,
+                       cq_fills[c], cq_tail[c]));
   endtask
 
   // one credit at a time, so that every grant can be predicted
@@ -389,6 +527,87 @@
     for (int q = 1; q < 8; q++)
       post(q, 6);
     wait_idle(8000);
+    every_vector();
+  endtask
+
+  task automatic messages_since(input int sent_before[QUEUES], input int first, input string phase);
+    for (int v = first; v < queue_count; v++)
+      if (irq_sent[v] == sent_before[v])
+        fail($sformatf("vector %0d sent no message %s", v, phase));
+  endtask
+
+  // CQ 7 on the admin vector, then every vector on its own CQ
+  task automatic every_vector();
+    int sent_before[QUEUES];
+    remove_queues(7, 7);
+    create_cq(7, 31, 0, 1, cq_address(7, 1));
+    create_sq(7, 31, 7, 2, sq_address(7, 1));
+    send_coalescing(2, 10, 40);
+    fw_wait();
+    host_wait();
+
+    // vector 0 by timer and by count, and an admin entry restarting both
+    sent_before = irq_sent;
+    post(7, 1);
+    wait_idle(4000);
+    wait_cycles(10 * 40 + 220);
+    expect_messages(0, sent_before[0] + 1);
+    post(7, 3);
+    wait_idle(4000);
+    expect_messages(0, sent_before[0] + 2);
+    post(7, 2);
+    wait_idle(4000);
+    post(0, 1);
+    wait_idle(4000);
+    wait_cycles(10 * 40 + 220);
+    expect_messages(0, sent_before[0] + 3);
+    post(7, 1);
+    wait_idle(4000);
+    wait_cycles(10 * 40 + 220);
+    expect_messages(0, sent_before[0] + 4);
+
+    remove_queues(1, 7);
+    for (int v = 8; v < queue_count; v++)
+      setup_vector(v);
+    for (int c = 1; c < queue_count; c++)
+      create_cq(c, 31, c, 1, cq_address(c, 2));
+    for (int q = 1; q < queue_count; q++)
+      create_sq(q, 31, q, 1 + q % 3, sq_address(q, 2));
+    send_coalescing(2, 0, 90000);
+    fw_wait();
+    host_wait();
+
+    // threshold of three on every vector
+    sent_before = irq_sent;
+    for (int q = 0; q < queue_count; q++)
+      post(q, 6);
+    wait_idle(8000);
+    messages_since(sent_before, 0, "with a threshold of three");
+
+    // the timer is set well beyond the spread of one queue's entries under this load, because an entry
+    // that arrives while a timer may be expiring can fall in either count
+    send_coalescing(255, 40, 40);
+    fw_wait();
+    sent_before = irq_sent;
+    for (int q = 1; q < queue_count; q++) begin
+      post(q, 1 + q % 3);
+      wait_cycles(7);
+    end
+    wait_idle(8000);
+    wait_cycles(40 * 40 + 220);
+    messages_since(sent_before, 1, "on its timer");
+
+    // threshold of four and a timer for the entry left over
+    send_coalescing(3, 40, 40);
+    fw_wait();
+    sent_before = irq_sent;
+    for (int q = 1; q < queue_count; q++) begin
+      post(q, 5);
+      wait_cycles(3);
+    end
+    wait_idle(8000);
+    wait_cycles(40 * 40 + 220);
+    messages_since(sent_before, 1, "by count and timer");
   endtask
 
   // engine reset in mid-traffic
@@ -568,6 +787,111 @@
     for (int q = 0; q < 23; q++)
       post(q, 8);
     wait_idle(20000);
+    teardown();
+    doorbell_sweep();
+  endtask
+
+  function automatic bit all_outstanding();
+    for (int q = 0; q < queue_count; q++)
+      if (sq_outstanding[q] == 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // every queue disabled with commands outstanding, and CQs disabled while their entries wait for pcie_tx
+  task automatic teardown();
+    int start;
+    int stuck;
+    for (int c = 23; c < queue_count; c++) begin
+      setup_vector(c);
+      create_cq(c, 31, c, 1, cq_address(c, 1));
+    end
+    for (int q = 23; q < queue_count; q++)
+      create_sq(q, 31, q, 1 + q % 3, sq_address(q, 1));
+    fw_wait();
+    host_wait();
+    for (int q = 0; q < queue_count; q++)
+      post(q, 6);
+    wait_idle(20000);
+
+    // SQs disabled with commands held at the back ends and reads open
+    hold_completions = 1;
+    for (int q = 0; q < queue_count; q++)
+      post(q, 1);
+    start = cycle;
+    while (!all_outstanding() && cycle - start < 4000)
+      @(negedge clk);
+    if (!all_outstanding())
+      fail("bench: some SQ has no command outstanding");
+    for (int q = 0; q < queue_count; q++)
+      post(q, 2);
+    wait_cycles(40);
+    reads_at_disable = 0;
+    for (int q = 0; q < queue_count; q++)
+      disable_queue(q, 0);
+    fw_wait();
+    $display("config: every SQ disabled, %0d with a read open, %0d commands outstanding", reads_at_disable,
+             outstanding_tags());
+    if (reads_at_disable == 0)
+      fail("bench: no SQ had a read open when it was disabled");
+
+    // completion entries held in the block while the CQs are disabled
+    tx_stall_pct = 100;
+    hold_completions = 0;
+    release_completions();
+    start = cycle;
+    while (draining_queues() != 0 && cycle - start < 2000)
+      @(negedge clk);
+    for (int c = 0; c < queue_count; c++)
+      disable_queue(c, 1);
+    fw_wait();
+    wait_cycles(600);
+    stuck = 0;
+    for (int c = 0; c < queue_count; c++)
+      if (cq_drain[c] && cq_pending[c] != 0)
+        stuck++;
+    $display("config: %0d CQs draining with entries not yet sent", stuck);
+    if (stuck == 0)
+      fail("bench: no CQ was draining with entries in the block");
+    tx_stall_pct = 0;
+    wait_drains(4000);
+    for (int c = 0; c < queue_count; c++)
+      if (cq_on[c])
+        disable_queue(c, 1);
+    fw_wait();
+    wait_drains(4000);
+    if (draining_queues() != 0)
+      fail($sformatf("%0d queues still draining after 4000 cycles", draining_queues()));
+  endtask
+
+  // doorbells for every queue number at every stride, with only even or only odd queues enabled
+  task automatic doorbell_sweep();
+    int parity;
+    for (int stride = 0; stride < 4; stride++) begin
+      parity = stride % 2;
+      send_settings(stride, 1, 0);
+      fw_wait();
+      // QSIZE 81h and 901h, so that a head above the low bits tests the upper bits of the size
+      for (int c = parity; c < queue_count; c += 2)
+        create_cq(c, stride < 2 ? 12'h081 : 12'h901, c, 1, cq_address(c, 2 + stride));
+      for (int q = parity; q < queue_count; q += 2)
+        create_sq(q, 15, q, q == 0 ? 0 : 1 + q % 3, sq_address(q, 2 + stride));
+      fw_wait();
+
+      // a disabled CQ gets the last head it accepted, a value that would pass if the queue were enabled
+      for (int y = 0; y < queue_count; y++) begin
+        write_register(doorbell_offset(2 * y), sq_on[y] ? 32'd0 : 32'(rand_below(16)));
+        write_register(doorbell_offset(2 * y + 1), cq_on[y] ? 32'd0 : 32'(cq_head[y] % (cq_qsize[y] + 1)));
+      end
+      write_register(doorbell_offset(2 * queue_count + stride), 32'd0);
+      if (stride > 0)
+        write_register(doorbell_offset(4 * stride + 1) + 4, 32'd0);
+      host_wait();
+      for (int q = parity; q < queue_count; q += 2)
+        post(q, 3 + q % 4);
+      wait_idle(8000);
+      remove_queues(0, queue_count - 1);
+    end
   endtask
 
   // invalid doorbells, read errors, stray completions and packets

@@ -44,8 +44,8 @@ testbench described in :doc:`verification`.
    * - 6
      - 256 slots and 256 tags at one command per 3 cycles allow about 760 cycles of turnaround, less with the two-slot fetch or fewer queue pairs. A host read latency of 1 us gives one command per 3.5 cycles.
      - serious
-     - The plan derives the host read latency and back-end turnaround under which the rate holds at 64 and 40 queue pairs, and the workload states the latencies it uses.
-     - ``+test=workload`` at 300 and 300 cycles, and the derivation in :doc:`plan` (Rate)
+     - The plan derives the host read latency and back-end turnaround under which the rate holds, and the workload states the latencies it uses. At 40 queue pairs the workload gave 3.02 cycles per command, so QUEUE_PAIRS is 44.
+     - ``+test=workload`` at 300 and 300 cycles (2.82 cycles per command, run r03), and the derivation in :doc:`plan` (Rate)
    * - 7
      - SQ 5 is disabled with a read open and commands at the back ends, then re-created. The old read fills the new queue's slot 0 and old commands complete as new ones. A CQ re-enabled with reserved slots overfills.
      - serious
@@ -80,7 +80,7 @@ testbench described in :doc:`verification`.
      - A flop behind a queue's clock gate gets no edge during a synchronous reset if the gate opens only when that queue changes.
      - minor
      - The synchronized reset is ORed into every gate's enable, and queue enable bits are not gated.
-     - four-state reset simulation. Run still missing.
+     - four-state reset simulation (``make check-reset``): on the RTL no control output is unknown in reset or in the 20 cycles after it. The run on the final netlist is still missing.
    * - 14
      - With the CQ state, coalescer and their macros in the centre band, the band reached about 68% after hold buffers while the west sat near 30%.
      - minor
@@ -125,7 +125,7 @@ named in the table.
      - The reset is asserted asynchronously into synchronous reset logic and clock gate enables, so an output can change part-way through a cycle.
      - serious
      - Fixed. The ``reset_sync`` output passes two plain flops, so assertion and release are both timed from ``clk`` (Reset).
-     - four-state reset simulation, and timing of the reset path in the sign-off run
+     - four-state reset simulation on the RTL (passes), and timing of the reset path in the sign-off run (still missing)
    * - 4
      - A context write to a CQ that is draining redirects its remaining completions.
      - serious

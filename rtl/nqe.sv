@@ -128,6 +128,9 @@ module nqe #(
   logic [QUEUE_PAIRS-1:0] grant_select;
   logic         take_valid;
   logic [5:0]   grant_cq;
+  logic         grant_clash;
+  logic         grant_last;
+  logic [QUEUE_PAIRS-1:0] cq_one_left;
   logic         grant_fire;
   logic         fire_valid;
   logic [5:0]   fire_cq;
@@ -142,7 +145,6 @@ module nqe #(
   logic         refresh_room;
   logic         refresh_request;
   logic [5:0]   refresh_request_cq;
-  logic [3:0]   write_busy;
   logic         bank_read_valid;
   logic [1:0]   bank_read_slot;
   logic [5:0]   bank_read_queue;
@@ -278,9 +280,13 @@ module nqe #(
     .issue_queue         (issue_queue),
     .issue_entries       (issue_entries),
     .grant_valid         (grant_valid),
+    .bank_write_valid    (bank_write_valid),
+    .bank_write_slot     (bank_write_slot),
     .grant_select        (grant_select),
-    .grant_fire          (grant_fire),
+    .grant_clash         (grant_clash),
     .grant_cq            (grant_cq),
+    .grant_last          (grant_last),
+    .cq_one_left         (cq_one_left),
     .loss_valid          (loss_valid),
     .loss_cq             (loss_cq),
     .refresh_valid       (refresh_valid),
@@ -365,7 +371,6 @@ module nqe #(
     .write_half  (bank_write_half),
     .write_queue (bank_write_queue),
     .write_data  (bank_write_data),
-    .write_busy  (write_busy),
     .read_valid  (bank_read_valid),
     .read_slot   (bank_read_slot),
     .read_queue  (bank_read_queue),
@@ -388,7 +393,7 @@ module nqe #(
     .grant_fire         (grant_fire),
     .fire_valid         (fire_valid),
     .fire_cq            (fire_cq),
-    .write_busy         (write_busy),
+    .grant_clash        (grant_clash),
     .read_valid         (bank_read_valid),
     .read_slot          (bank_read_slot),
     .read_queue         (bank_read_queue),
@@ -578,6 +583,8 @@ module nqe #(
     .doorbell_value      (doorbell_value),
     .fire_valid          (fire_valid),
     .fire_cq             (fire_cq),
+    .grant_last          (grant_last),
+    .aer_take            (take_valid),
     .aer_return          (aer_return),
     .refresh_request     (refresh_request),
     .refresh_request_cq  (refresh_request_cq),
@@ -590,6 +597,7 @@ module nqe #(
     .cq_enabled          (cq_enabled),
     .cq_draining         (cq_draining),
     .admin_room          (admin_room),
+    .cq_one_left         (cq_one_left),
     .loss_valid          (loss_valid),
     .loss_cq             (loss_cq),
     .refresh_valid       (refresh_valid),

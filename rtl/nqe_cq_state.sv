@@ -23,6 +23,8 @@ module nqe_cq_state
 
   input  logic                   fire_valid,
   input  logic [5:0]             fire_cq,
+  input  logic                   grant_last,
+  input  logic                   aer_take,
   input  logic                   aer_return,
   input  logic                   refresh_request,
   input  logic [5:0]             refresh_request_cq,
@@ -38,6 +40,7 @@ module nqe_cq_state
   output logic [QUEUE_PAIRS-1:0] cq_enabled,
   output logic [QUEUE_PAIRS-1:0] cq_draining,
   output logic                   admin_room,
+  output logic [QUEUE_PAIRS-1:0] cq_one_left,
   output logic                   loss_valid,
   output logic [5:0]             loss_cq,
   output logic                   refresh_valid,
@@ -54,7 +57,6 @@ module nqe_cq_state
   logic [QUEUE_PAIRS-1:0][11:0] queue_size;
   logic [QUEUE_PAIRS-1:0]       phase;
   logic [QUEUE_PAIRS-1:0]       has_room;
-  logic [QUEUE_PAIRS-1:0]       only_one;
   logic [QUEUE_PAIRS-1:0]       refresh_pending;
 
   logic                   doorbell_valid;
@@ -68,16 +70,19 @@ module nqe_cq_state
   logic        head_error;
   logic [11:0] freed;
   logic        add_valid;
-  logic [5:0]  add_cq;
+  logic [QUEUE_PAIRS-1:0] add_select;
+  logic [QUEUE_PAIRS-1:0] add_pick;
   logic [11:0] add_amount;
   logic [2:0]  aer_pending;
   logic        aer_add;
+  logic [11:0] add_base;
   logic [11:0] add_sum;
   logic [11:0] add_less;
+  logic        admin_last;
   logic        last_fire_valid;
   logic [5:0]  last_fire_cq;
   logic        added_valid;
-  logic [5:0]  added_cq;
+  logic [QUEUE_PAIRS-1:0] added_select;
   logic        refresh_found;
   logic [5:0]  refresh_pick;
 
@@ -154,18 +159,37 @@ module nqe_cq_state
 
   always_ff @(posedge clk) begin
     if (doorbell_valid) begin
-      add_cq     <= doorbell_cq;
+      add_select <= doorbell_select;
       add_amount <= freed;
     end
   end
 
   // a grant on the CQ being added to takes its slot from the sum
   assign aer_add  = !add_valid && aer_pending != 3'd0;
-  assign add_sum  = free_count[add_valid ? add_cq : 6'd0] + (add_valid ? add_amount : 12'd1);
+  assign add_pick = add_valid ? add_select : QUEUE_PAIRS'(1);
+
+  always_comb begin
+    add_base = 12'd0;
+    for (int c = 0; c < QUEUE_PAIRS; c++) begin
+      add_base = add_base | ({12{add_pick[c]}} & free_count[c]);
+    end
+  end
+
+  assign add_sum  = add_base + (add_valid ? add_amount : 12'd1);
   assign add_less = add_sum - 12'd1;
 
-  // a grant that takes the last slot closes its CQ to every bound SQ in the same cycle
-  assign loss_valid = fire_valid && only_one[fire_cq];
+  // A grant that takes the last slot closes its CQ to every bound SQ in the same
+  // cycle. Each SQ keeps a registered copy of its CQ's last-slot flag, so the
+  // granted queue's flag needs no CQ lookup here.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      admin_last <= 1'b0;
+    end else begin
+      admin_last <= cq_one_left[0];
+    end
+  end
+
+  assign loss_valid = fire_valid && (aer_take ? admin_last : grant_last);
   assign loss_cq    = fire_cq;
 
   always_ff @(posedge clk) begin
@@ -180,7 +204,7 @@ module nqe_cq_state
 
   always_ff @(posedge clk) begin
     last_fire_cq <= fire_cq;
-    added_cq     <= add_valid ? add_cq : 6'd0;
+    added_select <= add_pick;
   end
 
   // room flags trail the count by a cycle, so the CQ taken last cycle reads as full
@@ -229,7 +253,7 @@ module nqe_cq_state
     assign head_hit      = doorbell_select[c] && head_ok;
     assign post_hit      = post_valid && post_cq == 6'(c);
     assign fire_hit      = fire_valid && fire_cq == 6'(c);
-    assign add_hit       = (add_valid && add_cq == 6'(c)) || (aer_add && c == 0);
+    assign add_hit       = (add_valid && add_select[c]) || (aer_add && c == 0);
 
     // one clock gate per field
     assign head_enable  = enable_hit || head_hit || reset;
@@ -295,7 +319,6 @@ module nqe_cq_state
         enabled            <= 1'b0;
         draining           <= 1'b0;
         has_room[c]        <= 1'b0;
-        only_one[c]        <= 1'b0;
         refresh_pending[c] <= 1'b0;
       end else begin
         if (enable_hit) begin
@@ -307,8 +330,7 @@ module nqe_cq_state
           draining <= 1'b0;
         end
         has_room[c] <= enabled && free != 12'd0;
-        only_one[c] <= free == 12'd1;
-        if ((added_valid && added_cq == 6'(c)) || (refresh_request && refresh_request_cq == 6'(c))) begin
+        if ((added_valid && added_select[c]) || (refresh_request && refresh_request_cq == 6'(c))) begin
           refresh_pending[c] <= 1'b1;
         end else if (refresh_valid && refresh_pick == 6'(c)) begin
           refresh_pending[c] <= 1'b0;
@@ -320,6 +342,7 @@ module nqe_cq_state
     assign tail_pointer[c] = tail;
     assign phase[c]        = phase_bit;
     assign free_count[c]   = free;
+    assign cq_one_left[c]  = free == 12'd1;
     assign queue_size[c]   = size;
     assign cq_enabled[c]   = enabled;
     assign cq_draining[c]  = draining;

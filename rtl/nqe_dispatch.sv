@@ -18,7 +18,7 @@ module nqe_dispatch
   output logic                        fire_valid,
   output logic [5:0]                  fire_cq,
 
-  input  logic [3:0]                  write_busy,
+  input  logic                        grant_clash,
   output logic                        read_valid,
   output logic [1:0]                  read_slot,
   output logic [5:0]                  read_queue,
@@ -155,16 +155,16 @@ module nqe_dispatch
   end
 
   // update cycle, held while an entry is written into the same bank
+  assign grant_fire = grant_valid && !grant_clash;
+  assign fire_valid = grant_fire || take_valid;
+  assign fire_cq    = take_valid ? 6'd0 : grant_cq;
+
   always_comb begin
     grant_slot = 2'd0;
     for (int q = 0; q < QUEUE_PAIRS; q++) begin
       grant_slot = grant_slot | ({2{grant_select[q]}} & head_slot[q]);
     end
   end
-
-  assign grant_fire = grant_valid && !write_busy[grant_slot];
-  assign fire_valid = grant_fire || take_valid;
-  assign fire_cq    = take_valid ? 6'd0 : grant_cq;
 
   assign read_valid = grant_fire;
   assign read_slot  = grant_slot;

@@ -7,7 +7,6 @@ module nqe_prefetch (
   input  logic         write_half,
   input  logic [5:0]   write_queue,
   input  logic [255:0] write_data,
-  output logic [3:0]   write_busy,
 
   input  logic         read_valid,
   input  logic [1:0]   read_slot,
@@ -22,6 +21,7 @@ module nqe_prefetch (
   logic [255:0] held_data;
   logic [1:0]   read_bank;
 
+  logic [3:0]   write_busy;
   logic [3:0]   select_lo;
   logic [3:0]   select_hi;
   logic [3:0]   write_lo;

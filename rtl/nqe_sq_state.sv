@@ -33,10 +33,15 @@ module nqe_sq_state
   input  logic [5:0]                    issue_queue,
   input  logic [2:0]                    issue_entries,
 
+  input  logic                          bank_write_valid,
+  input  logic [1:0]                    bank_write_slot,
+
   input  logic                          grant_valid,
   input  logic [QUEUE_PAIRS-1:0]        grant_select,
-  input  logic                          grant_fire,
+  output logic                          grant_clash,
   output logic [5:0]                    grant_cq,
+  output logic                          grant_last,
+  input  logic [QUEUE_PAIRS-1:0]        cq_one_left,
 
   input  logic                          loss_valid,
   input  logic [5:0]                    loss_cq,
@@ -73,8 +78,9 @@ module nqe_sq_state
   logic [QUEUE_PAIRS-1:0]       drained;
   logic [QUEUE_PAIRS-1:0][6:0]  bound_count;
   logic [QUEUE_PAIRS-1:0]       tail_bad;
+  logic [QUEUE_PAIRS-1:0]       clash;
+  logic [QUEUE_PAIRS-1:0]       last_slot;
 
-  logic        tail_error;
   logic [11:0] arrival_fetch;
   logic [11:0] arrival_size;
   logic [11:0] arrival_next;
@@ -94,6 +100,8 @@ module nqe_sq_state
   logic                   drain_report;
   logic                   error_valid;
   logic [15:0]            error_data;
+  logic [QUEUE_PAIRS-1:0] tail_error;
+  logic                   read_error;
 
   // shared pointer increments, selected by the one-hot queue
   always_comb begin
@@ -114,7 +122,9 @@ module nqe_sq_state
   assign arrival_next = arrival_fetch == arrival_size ? 12'd0 : arrival_fetch + 12'd1;
   assign head_next    = grant_head == grant_size ? 12'd0 : grant_head + 12'd1;
 
-  assign tail_error = |tail_bad;
+  // the granted queue's bank clash and last-slot flag, both from flops
+  assign grant_clash = |(grant_select & clash);
+  assign grant_last  = |(grant_select & last_slot);
 
   assign sq_enable       = queue_enable && !queue_cq;
   assign sq_disable      = queue_disable && !queue_cq;
@@ -197,6 +207,7 @@ module nqe_sq_state
     logic        room;
     logic        fetch_ok;
     logic        dispatch_ok;
+    logic [1:0]  first_slot_next;
 
     // each queue checks a tail doorbell against its own size
     assign doorbell_match = tail_doorbell && doorbell_queue == 6'(q) && enabled;
@@ -208,7 +219,7 @@ module nqe_sq_state
     assign error_hit     = read_error_valid && read_error_queue == 6'(q);
     assign issue_hit     = issue_valid && issue_queue == 6'(q);
     assign grant_hit     = grant_valid && grant_select[q];
-    assign fire_hit      = grant_fire && grant_hit;
+    assign fire_hit      = grant_hit && !clash[q];
     assign complete_hit  = complete_valid && complete_queue == 6'(q);
     assign enable_hit    = sq_enable && queue_number == 6'(q);
     assign disable_hit   = sq_disable && queue_number == 6'(q);
@@ -297,7 +308,8 @@ module nqe_sq_state
       end
     end
 
-    assign fill_slot = first_slot + 2'(used);
+    assign fill_slot       = first_slot + 2'(used);
+    assign first_slot_next = enable_hit ? 2'd0 : first_slot + 2'(fire_hit);
 
     always_comb begin
       used_next = used;
@@ -317,15 +329,11 @@ module nqe_sq_state
         open   <= 1'b0;
         failed <= 1'b0;
       end else if (enable_hit) begin
-        failed     <= 1'b0;
-        first_slot <= 2'd0;
-        used       <= 3'd0;
-        valid      <= 4'd0;
+        failed <= 1'b0;
+        used   <= 3'd0;
+        valid  <= 4'd0;
       end else begin
         used <= used_next;
-        if (fire_hit) begin
-          first_slot <= first_slot + 2'd1;
-        end
         if (disable_hit) begin
           valid <= 4'd0;
         end else begin
@@ -349,6 +357,23 @@ module nqe_sq_state
           open   <= 1'b0;
           failed <= 1'b1;
         end
+      end
+    end
+
+    always_ff @(posedge slot_clock) begin
+      first_slot <= first_slot_next;
+    end
+
+    // The bank clash and the last-slot flag of the CQ are found a cycle ahead, so
+    // that a grant fires and takes its loss from flops. A CQ binding never changes
+    // while the queue is enabled.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        clash[q]     <= 1'b0;
+        last_slot[q] <= 1'b0;
+      end else begin
+        clash[q]     <= bank_write_valid && bank_write_slot == first_slot_next;
+        last_slot[q] <= cq_one_left[cq];
       end
     end
 
@@ -434,23 +459,28 @@ module nqe_sq_state
     assign cq_bound[c] = bound_count[c] != 7'd0;
   end
 
-  // events: a doorbell and a read completion never share a cycle, and the error
-  // register keeps the error check out of the drain update
+  // Events. A doorbell and a read completion never share a cycle, so the error
+  // data is chosen by the read error alone, and the tail checks are registered
+  // per queue before they are merged.
   always_ff @(posedge clk) begin
     if (reset) begin
-      error_valid <= 1'b0;
+      tail_error  <= '0;
+      read_error  <= 1'b0;
       event_valid <= 1'b0;
     end else begin
-      error_valid <= tail_error || read_error_valid;
+      tail_error  <= tail_bad;
+      read_error  <= read_error_valid;
       event_valid <= error_valid || drain_report;
     end
   end
 
+  assign error_valid = |tail_error || read_error;
+
   always_ff @(posedge clk) begin
-    if (tail_error) begin
-      error_data <= {4'd2, 4'd0, 1'b0, doorbell_queue, 1'b0};
-    end else begin
+    if (read_error_valid) begin
       error_data <= {4'd5, 1'b0, read_error_status, 2'd0, read_error_queue};
+    end else begin
+      error_data <= {4'd2, 4'd0, 1'b0, doorbell_queue, 1'b0};
     end
     if (error_valid) begin
       event_data <= error_data;

@@ -27,7 +27,7 @@ Parameters
 ============================  ===========================================
 Parameter                     Value
 ============================  ===========================================
-``QUEUE_PAIRS``               64 planned, 40 to 64 accepted after trial synthesis
+``QUEUE_PAIRS``               44, chosen after trial synthesis (64 planned, 40 to 64 accepted)
 queue depth                   up to 4,096 entries, so pointers and counts are 12 bits
 prefetch slots                4 per submission queue, 256 at 64 queue pairs
 tags                          256 commands outstanding at the back ends
@@ -299,8 +299,11 @@ least mean read size at L_h = 300           1.65       2.64
 
 At 64 queue pairs the workload's 300 cycles lie inside the bound even when
 every read carries only the two entries that the fetch rule guarantees. At 40
-queue pairs the rate needs a mean of at least 2.64 entries per read, which
-the entry reads on ``pcie_tx`` in the workload run show.
+queue pairs the rate needs a mean of at least 2.64 entries per read, and the
+workload run measured 3.02 cycles per command there. At 44 the least mean read
+size is 2.40 and the run measured 2.82, so QUEUE_PAIRS is 44, the count
+nearest the 50,000-cell estimate that holds the rate (runs r01 to r03 in
+``runs/``).
 
 The back ends' credits are a further limit if a back end returns a credit
 only when the command completes. Eight links of 15 credits then hold 120

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Slack is at
+Each run that decided something has a record beside this table. Area is the
+placed design area with macros, as the flow reports it. Slack is at
 the slow corner (SS, 0.63 V, 100 C) with 5% derates and 33 ps setup
 uncertainty unless a record says otherwise. Figures that rest on the fakeram
 views are estimates.
@@ -49,3 +50,33 @@ views are estimates.
      -
      -
      - :doc:`r03_rate_and_queue_pairs`
+   * - r04
+     - placement and setup repair, first RTL
+     - -7.7
+     - -156.7
+     -
+     -
+     -
+     - 93,264
+     - 27,717
+     - :doc:`r04_first_placement`
+   * - r05
+     - placement and setup repair
+     - +4.7
+     - 0
+     -
+     -
+     -
+     - 90,541
+     - 27,741
+     - :doc:`r05_placement`
+   * - r06
+     - bench and mutants on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r06_function_checks`

@@ -56,13 +56,5 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 export SCAN_CHAINS = 16
 
-# clock tree and repair
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
-export TNS_END_PERCENT = 100
-
-# routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+# clock tree, routing and finishing
+include $(FLOW_DIR)/config_backend.mk

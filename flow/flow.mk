@@ -2,11 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
 NUM_CORES ?= 8
 
-# The platform sets DONT_USE_CELLS with '=', so it is given here on the command line.
-# DFFHQx4 has no scan twin. Synthesis maps to LVT and RVT only, because ABC
-# would otherwise take SLVT for nearly every gate; repair swaps to SLVT where a path needs it.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
+include flow/dont_use.mk
 
 FLOW_RTL ?= $(wildcard rtl/*.sv rtl/*/*.sv) design.json
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/nqe/base
@@ -18,11 +14,15 @@ ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES)
 ORFS = $(ORFS_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-STAGE_INPUTS_synth = $(FLOW_RTL) flow/config.mk flow/flow.mk flow/clock_gate_asap7.v constraints/nqe_func.sdc
+STAGE_INPUTS_synth = $(FLOW_RTL) flow/config.mk flow/dont_use.mk flow/clock_gate_asap7.v constraints/nqe_func.sdc
 STAGE_INPUTS_floorplan = flow/die.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 STAGE_INPUTS_place = flow/scan_stitch.tcl flow/supplies.tcl
+STAGE_INPUTS_cts = flow/config_backend.mk flow/pre_cts.tcl flow/post_cts.tcl
+STAGE_INPUTS_grt = flow/supplies.tcl
+STAGE_INPUTS_route = flow/supplies.tcl
+STAGE_INPUTS_final = flow/layer_rc.tcl
 
-.PHONY: synth floorplan gpl place check-floorplan test-check-floorplan flow-picture FORCE
+.PHONY: synth floorplan gpl place cts grt route final check-floorplan test-check-floorplan flow-picture FORCE
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -54,6 +54,32 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash $(FLOW_STAMPS)/floorplan.do
 	$(ORFS) do-place
 	$(ORFS) do-3_6_place_repair_timing
 	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
+	touch $@
+
+cts: $(FLOW_STAMPS)/cts.done
+
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/place.done
+	$(ORFS) do-cts
+	touch $@
+
+grt: $(FLOW_STAMPS)/grt.done
+route: $(FLOW_STAMPS)/route.done
+final: $(FLOW_STAMPS)/final.done
+
+# global route with the flow's repair on its parasitics, saved apart so that it
+# can be judged before the detailed route
+$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.hash $(FLOW_STAMPS)/cts.done
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/grt.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# density fill, final report with extraction, netlist and GDS
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 	touch $@
 
 # CI runs it after gpl with CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb

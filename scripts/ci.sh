@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# every landing: function checks, model tests, flow to global placement, early sign-off, floorplan rules
+# every landing: function checks with coverage, model tests, flow to global placement, early sign-off, floorplan rules
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -32,7 +32,7 @@ early_checks() {
     signoff run signoff/nqe.toml --early build/flow/results/asap7/nqe/base/3_3_place_gp.odb --out build/ci/early
 }
 
-CI_FUNCTION_CHECKS=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
+CI_FUNCTION_CHECKS=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
 
 # the function checks run beside the flow, each on its own cores
 function_checks > "$out/function.log" 2>&1 &

@@ -12,7 +12,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import asap7_models
 import netlist as netlist_reader
 
-DATA_OUTPUTS = "pcie_tx_hdr pcie_tx_data be_cmd_data ret_evt_data"
+# scan_out is shift data: outside shift it shows the last flop of each chain,
+# which may be a data register that reset leaves alone
+DATA_OUTPUTS = "pcie_tx_hdr pcie_tx_data be_cmd_data ret_evt_data scan_out"
 DATA_INPUTS = "pcie_rx_hdr pcie_rx_data ret_data"
 RESET_CYCLES = 12
 SETTLE_CYCLES = 6

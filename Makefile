@@ -6,7 +6,7 @@ SIGNOFF_CONFIG = signoff/nqe.toml
 SIGNOFF_BUILD ?= build/signoff-runs
 PYTHON ?= python3
 
-.PHONY: all bench mutants coverage early ci signoff model-test help
+.PHONY: all bench mutants coverage early ci signoff signoff-only model-test help
 
 all: place
 
@@ -27,6 +27,17 @@ coverage:
 # constraints and taps on the placed database
 early: gpl
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_BUILD)/early
+
+# the whole sign-off on the routed design, then the project's own checks; a
+# fresh checkout builds everything from synthesis to GDS first
+signoff: final
+	$(MAKE) signoff-only
+
+signoff-only:
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model

@@ -175,6 +175,18 @@ Figures
      - every run
      - Length of the run in clock cycles.
 
+Coverage
+--------
+
+``signoff run signoff/nqe.toml --only coverage`` counts the lines and
+branches of the RTL that all ten runs reach together. It runs in CI with the
+other function checks, and the design must keep at least 90% of each. Run r07
+reached 995 of 997 lines (99.8%) and 425 of 427 branches (99.5%). The two
+places not reached are the ``scan_mode`` arm of the reset select in
+``reset_sync``, which only a scan test reaches, and the saturation of the count of
+lost events in ``nqe_config`` (``lost_sum[12]``), which needs more than 4,095
+events dropped before one overflow report leaves.
+
 Points settled in the bench
 ---------------------------
 

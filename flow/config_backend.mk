@@ -11,11 +11,4 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
-# routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
-
-# The fakeram macros have abstracts only: their cells stay empty in the GDS and
-# are black boxes to the layout checks.
-export GDS_ALLOW_EMPTY = fakeram7_.*
+include $(FLOW_DIR)/config_route.mk

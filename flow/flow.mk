@@ -1,6 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
 NUM_CORES ?= 8
+# detailed routing runs alone, on more threads; its result repeats only at this count
+ROUTE_CORES ?= 14
 
 include flow/dont_use.mk
 
@@ -17,9 +19,9 @@ ORFS = $(ORFS_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 STAGE_INPUTS_synth = $(FLOW_RTL) flow/config.mk flow/dont_use.mk flow/clock_gate_asap7.v constraints/nqe_func.sdc
 STAGE_INPUTS_floorplan = flow/die.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 STAGE_INPUTS_place = flow/scan_stitch.tcl flow/supplies.tcl
-STAGE_INPUTS_cts = flow/config_backend.mk flow/pre_cts.tcl flow/post_cts.tcl
-STAGE_INPUTS_grt = flow/supplies.tcl
-STAGE_INPUTS_route = flow/supplies.tcl
+STAGE_INPUTS_cts = flow/config_backend.mk flow/pre_cts.tcl flow/post_cts.tcl flow/hang_clock_pins.tcl
+STAGE_INPUTS_grt = flow/config_route.mk
+STAGE_INPUTS_route = flow/config_route.mk
 STAGE_INPUTS_final = flow/layer_rc.tcl
 
 .PHONY: synth floorplan gpl place cts grt route final check-floorplan test-check-floorplan flow-picture FORCE
@@ -73,7 +75,7 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.hash $(FLOW_STAMPS)/cts.done
 	touch $@
 
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/grt.done
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # density fill, final report with extraction, netlist and GDS

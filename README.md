@@ -60,7 +60,7 @@ The test command is
 
     make ci
 
-which runs `signoff run signoff/nqe.toml --only lock,design,bench,mutants`,
+which runs `signoff run signoff/nqe.toml --only lock,design,bench,mutants,coverage`,
 the model unit tests, the flow through global placement, `signoff run --early`
 on the placed database and the floorplan rules with their failing
 demonstration. `.ci/run` installs what it needs and calls it.

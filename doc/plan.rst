@@ -335,7 +335,8 @@ Clock
 ``clk`` carries ``core_clk`` in both modes, at 1.111 ns in ``func`` and 10 ns
 in ``shift``. It enters on the south edge at the southwest corner. The
 farthest sinks, the link 0 output registers at the northeast corner, are about
-430 um away, so the tree is built to a budget by level.
+430 um away, so the tree is planned to a budget by level. The first tree built
+(run r07) does not follow it yet and reached 522 ps at SS.
 
 =========================================================  ========  ================
 Level                                                      Length    Insertion (ps)
@@ -347,18 +348,34 @@ leaf wiring and pin slew                                   15 um     40
 total, against a limit of 350                                        310
 =========================================================  ========  ================
 
-Clock gates are ``clock_gate`` instances, mapped to ICGx4 or larger, with the
-test enable on ``scan_en``. They sit at the leaf level and each drives at most
-32 flops, on each queue's SQ and CQ pointer groups and on the link command
-registers. Gated and free leaves are then at the same depth, which keeps skew
-under 80 ps. Port registers are ordinary leaves at the mean insertion delay,
-because the port budgets count from the mean clock arrival.
+Clock gates are ``clock_gate`` instances, mapped to ICGx4, with the test
+enable on ``scan_en``. Each drives between 9 and 35 flops, on each queue's SQ
+and CQ pointer groups, the coalescer groups and the link command registers.
+About two thirds of the flops (10,454 of 15,718) are behind a gate. Port
+registers are ordinary leaves at the mean insertion delay, because the port
+budgets count from the mean clock arrival.
 
-The macro clock pins are hung on the register tree after it is built, about
-25 ps ahead of the flops. The fakeram Liberty asks for 50 ps of hold on every
-input at every corner, and a fast flop gives only 33 to 41 ps of clock to
-output, so the early clock saves most of the hold buffers on the 2,660 macro
-inputs (estimate). The read path pays the 25 ps.
+As built, the tree builder makes the register tree over the free flops only.
+The clock gates and the SRAM clock pins are taken off the clock net before it
+runs (``flow/pre_cts.tcl``), because it otherwise gives them a tree of their
+own that it balances only coarsely against the registers, and a gate's clock
+then came up to 140 ps before its enable's launch flops. Afterwards
+(``flow/hang_clock_pins.tcl``) each gate and SRAM clock pin is hung on the
+nearest leaf of the register tree, at most four to a leaf, and the free flops
+of each leaf are moved behind a BUFx2 of their own. Gated and free flops are
+then both one cell below the leaf, and the SRAMs one cell ahead of them. The
+gates are swapped to LVT, like the tree's buffers.
+
+The tree builder covers only the regions of the free flops, so a gate can lie
+up to 89 um from its leaf, and the register tree's own skew is over 100 ps
+(see the run records). A tree built over every flop, with each gate standing
+in for the leaf buffer of its own flops, is the next step.
+
+The SRAM clock pins sit one cell ahead of the flops. The fakeram Liberty asks
+for 50 ps of hold on every input at every corner, and a fast flop gives only
+33 to 41 ps of clock to output, so the early clock saves most of the hold
+buffers on the 2,660 macro inputs (estimate). The read path pays the cell
+delay.
 
 Reset
 ~~~~~

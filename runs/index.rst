@@ -80,3 +80,13 @@ views are estimates.
      -
      -
      - :doc:`r06_function_checks`
+   * - r07
+     - clock tree and global route; detailed route not finished
+     - -338.4
+     - -227,610
+     - -153.0
+     - 0
+     - 48,156 after pass 1
+     - 92,086
+     - 27,958
+     - :doc:`r07_first_full_pass`

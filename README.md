@@ -12,28 +12,37 @@ flat ASAP7 block, `nqe`, at 900 MHz with 21 fakeram macros.
 
 ![Placed layout](doc/nqe_layout.png)
 
-The picture is the placed database of run r05 (macros grey, flops dark green,
-other cells light green, clock gates orange, channel blockages yellow, pins
-red), drawn by `scripts/layout_picture.tcl`.
+The picture is the globally routed database of run r07, cells only (macros
+grey, flops dark green, other cells light green, clock gates orange, channel
+blockages yellow, pins red), drawn by `scripts/layout_picture.tcl` with
+`PICTURE_ODB` set to `5_1_grt.odb`.
 
-**Status: not signed off.** The design has been taken through placement with
-setup repair. Clock tree, routing, GDS and a whole sign-off run have not been
-done yet, and the figures below are what has been measured so far.
+**Status: not signed off.** The design has been taken through the clock tree
+and global routing (run r07). Detailed routing was started and left 48,156
+markers after its first pass; it has not finished, so there is no GDS and no
+whole sign-off run yet. The figures below are what has been measured so far.
+
+**RTL freeze.** The RTL is frozen at commit eddfd6a (the content of `rtl/`
+since then). The die outline at freeze is 320.976 x 161.730 um (51,911 um2,
+core 50,615 um2). A later RTL change needs a reason from a report, a review or
+a failing test, and coverage runs in CI from the freeze on.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| core clock at SS, 5% OCV, 33 ps setup uncertainty | 1.111 ns, WNS >= 0 | WNS +4.7 ps, TNS 0 after placement and setup repair (ideal clock, estimated wires) | r05 |
+| core clock at SS, 5% OCV, 33 ps setup uncertainty | 1.111 ns, WNS >= 0 | WNS +4.7 ps, TNS 0 after placement and setup repair (ideal clock, estimated wires); -47.7 ps after the clock tree (function mode, estimated wires); -338.4 ps, TNS -227,610 ps at global route | r05, r07 |
 | cycles per command, workload | at most 3 | 2.82 | r06 (`signoff run --only bench`) |
 | doorbell to entry read | at most 8 cycles | 7 | r06 |
 | back-end completion to completion write | at most 9 cycles | 8 | r06 |
 | utilization of cells and macros over the core | 54% at RTL freeze | 54.4% at the floorplan, 54.8% placed | r05 |
-| SLVT share of cells | at most 28% | 0.0% (2 of 90,541 cells) | r05 |
+| SLVT share of cells | at most 28% | 0.2% (225 of 92,086 cells) at global route | r07 |
 | die outline | about twice as wide as tall | 320.976 x 161.730 um (core 50,615 um2) | r05 |
 | cells | about 50,000 (estimate) | 89,736 after synthesis, 90,541 placed, at QUEUE_PAIRS = 44 | r05, r01 |
-| clock insertion, skew | 350 ps, 80 ps | not measured (no clock tree yet) | |
-| hold at FF | WNS >= 0 | not measured | |
+| clock insertion, skew | 350 ps, 80 ps | 522 ps, 146 ps at SS; 347 ps, 109 ps at FF (clock tree, estimated wires) | r07 |
+| hold | WNS >= 0 | -95.4 ps, 3,217 endpoints after the clock tree; -153.0 ps at global route; no hold repair yet | r07 |
+| routing | no marker | 48,156 markers after the first detailed-routing pass (not finished) | r07 |
+| coverage of lines, branches | 90%, 90% | 99.8%, 99.5% | r07 (`signoff run --only coverage`) |
 | static IR drop | 2.5% per rail | not measured | |
 | scan | 16 balanced chains | 16 chains of 982 or 983 flops | r05 |
 | mutants caught (all, control) | 85%, 70% | 29 of 30, 18 of 20 | r06 |
@@ -47,12 +56,16 @@ estimates.
 
 ## Open items
 
-- Clock tree, routing, antenna repair, fill and GDS.
-- A whole `signoff run signoff/nqe.toml` in both modes at every corner, and
-  `signoff/pending` for its misses.
+- The clock tree misses insertion and skew, and the gates' output nets are
+  unbuffered. The tree is to be built over every flop, with each gate standing
+  in for the leaf buffer of its own flops and a trunk from the southwest pin.
+- Hold is not repaired (r07); it is left to an ECO on the routed database.
+- Detailed routing, antenna repair, fill and GDS.
+- A whole `signoff run signoff/nqe.toml` in both modes at every corner, with
+  `signoff/pending` listing its misses.
 - The project's clock, scan and Vt checks on the routed database, and the
-  four-state reset check on the final netlist (it passes on the RTL).
-- Coverage, held from RTL freeze on, and the RTL freeze itself.
+  four-state reset check on the final netlist (it passes on the RTL and on the
+  clock-tree netlist).
 
 ## Building and testing
 
@@ -70,7 +83,8 @@ Other targets:
 | Target | What it does |
 | --- | --- |
 | `make bench` | the testbench on the RTL through `signoff` |
-| `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages, in `build/flow` |
+| `make synth`, `make floorplan`, `make gpl`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages, in `build/flow` (detailed routing at `ROUTE_CORES`, 14 threads) |
+| `make signoff` | the flow to GDS from a clean checkout, then the whole `signoff run` and the project's own checks (outside CI) |
 | `make check-floorplan` | floorplan, pin, layer, supply and scan rules on the placed database |
 | `make model`, `make model-faults` | the Murphi protocol and pipeline models, and their seeded faults |
 | `make own-checks`, `make own-check-faults` | utilization, Vt mix, clock insertion and skew, scan shift and four-state reset checks, and their failing demonstrations |

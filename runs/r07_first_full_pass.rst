@@ -184,7 +184,9 @@ size,gatesim,equiv,rtl,structure,crossings,placement,macros,grid``, and
    * - crossings
      - pass
    * - gatesim, rtl
-     - GATESIM_RTL
+     - pass: the ten runs on the synthesized and the clock-tree netlists from
+       three random starts and from all ones (20 items); the netlist matches
+       the RTL
    * - coverage
      - pass, 99.8% of lines and 99.5% of branches
 

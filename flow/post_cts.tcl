@@ -12,7 +12,7 @@ repair_timing_helper -setup
 orfs_write_db $::env(RESULTS_DIR)/4_1_setup.odb
 
 # No hold repair here. Against the register tree's own skew (over 100 ps) it
-# took TNS from -69 ns to -9 ns in about 3,000 iterations, then stalled,
+# took TNS from -69 ns to -10 ns in about 2,500 iterations, then stalled,
 # adding buffers and no slack, and neither -max_passes nor -max_iterations
 # stopped it. Hold is left to the ECO on the routed database.
 

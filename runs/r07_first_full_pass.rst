@@ -6,8 +6,8 @@ the clock tree (``make cts``) and global routing (``make grt``) at 8 threads,
 and into detailed routing (``make route``) at 14. Detailed routing did not
 finish in the time of the run: its first pass left 48,156 markers, and the
 second pass had brought them to 36,762 when it was stopped two fifths of the
-way through. Fill, GDS and
-the whole sign-off run were therefore not reached. The sign-off checks that
+way through. Fill, GDS and the whole sign-off run were therefore not
+reached. The sign-off checks that
 need no routing were run on the clock-tree database (``-D stage=4_cts``).
 
 Clock tree
@@ -22,7 +22,7 @@ The gates and the 21 SRAM clock pins are therefore taken off the clock net
 before the tree is built and hung on the nearest leaves of the register tree
 afterwards (``flow/pre_cts.tcl``, ``flow/hang_clock_pins.tcl``). With the
 gates on the leaves, gated flops came a gate delay (80 ps at SS) after the
-free ones, and hold repair stalled at -127 ps. The free flops of each leaf now
+free ones, and hold repair stalled with the worst path at -127 ps. The free flops of each leaf now
 sit behind a BUFx2 of their own and the gates are swapped to LVT, so both kinds
 are one cell below the leaf:
 
@@ -59,7 +59,7 @@ follow. The tree covers only the regions of the free flops, so a gate can lie
 89 um from its leaf.
 
 Setup repair after the tree reached +0.04 ps (flow's own estimate). Hold
-repair took TNS from -69 ns to about -9 ns in 3,000 iterations and then added
+repair took TNS from -69.0 ns to -10.5 ns in 2,550 iterations and then added
 buffers without gaining slack, and neither ``-max_passes`` nor
 ``-max_iterations`` stopped it. The flow therefore repairs no hold after the
 tree, and the flow's repair after global routing is left out too
@@ -70,7 +70,8 @@ The run that ended in the stalled hold repair was stopped, and ``4_cts.odb``
 was made from the snapshot that ``flow/post_cts.tcl`` writes after setup repair
 (``4_1_setup.odb``), by that script's remaining steps (legalization,
 ``global_connect``). The committed script now stops before hold repair, so
-``make cts`` gives the same database.
+``make cts`` repeats these steps. Whether it gives the same database at 8
+threads was not checked.
 
 Timing
 ------

@@ -35,7 +35,7 @@ a failing test, and coverage runs in CI from the freeze on.
 | cycles per command, workload | at most 3 | 2.82 | r06 (`signoff run --only bench`) |
 | doorbell to entry read | at most 8 cycles | 7 | r06 |
 | back-end completion to completion write | at most 9 cycles | 8 | r06 |
-| utilization of cells and macros over the core | 54% at RTL freeze | 54.4% at the floorplan, 54.8% placed | r05 |
+| utilization of cells and macros over the core | 54% at RTL freeze | 54.4% at the floorplan, 54.8% placed, 55.2% after the clock tree | r05, r07 |
 | SLVT share of cells | at most 28% | 0.2% (225 of 92,086 cells) at global route | r07 |
 | die outline | about twice as wide as tall | 320.976 x 161.730 um (core 50,615 um2) | r05 |
 | cells | about 50,000 (estimate) | 89,736 after synthesis, 90,541 placed, at QUEUE_PAIRS = 44 | r05, r01 |
@@ -44,7 +44,7 @@ a failing test, and coverage runs in CI from the freeze on.
 | routing | no marker | 48,156 markers after the first detailed-routing pass (not finished) | r07 |
 | coverage of lines, branches | 90%, 90% | 99.8%, 99.5% | r07 (`signoff run --only coverage`) |
 | static IR drop | 2.5% per rail | not measured | |
-| scan | 16 balanced chains | 16 chains of 982 or 983 flops | r05 |
+| scan | 16 balanced chains | 16 chains of 982 or 983 flops; a shift through every chain passes on the clock-tree netlist | r05, r07 |
 | mutants caught (all, control) | 85%, 70% | 29 of 30, 18 of 20 | r06 |
 
 Runs and their records are in `runs/` (`runs/index.rst`). The cell count is

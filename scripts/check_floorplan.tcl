@@ -12,12 +12,21 @@ proc rule {name passed detail} {
     }
 }
 
+# config.mk and the settings files it includes from flow/
+proc config_text {path} {
+    set text [read [set handle [open $path]]]
+    close $handle
+    foreach {line included} [regexp -all -inline -line {^include \$\(FLOW_DIR\)/(\S+)$} $text] {
+        append text "\n" [config_text [file join [file dirname $path] $included]]
+    }
+    return $text
+}
+
 proc setting {name} {
     global config_file
-    set text [read [set handle [open $config_file]]]
-    close $handle
+    set text [config_text $config_file]
     if {![regexp -line "^export $name\\s*=\\s*(.*)$" $text -> value]} {
-        error "$config_file sets no $name"
+        error "$config_file and the files it includes set no $name"
     }
     return [string trim $value]
 }

@@ -109,12 +109,17 @@ proc tree_stages {} {
 proc balance_tree {} {
   set stages [tree_stages]
   set branch_sizes {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-  set gate_sizes {ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+  set gate_sizes {ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
+    ICGx5p33DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
   set leaf_sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 
+  # The leaf limits are set at SS on placement estimates. A limit of 75 ps
+  # there gave up to 89 ps at SS and 72 ps at TT after routing (r14, 198 flops
+  # over sign-off's 60 ps at TT), so gates and leaves now stop at 55 ps, with
+  # the ICGx5p33DC to ICGx8DC for gates on 32 flops.
   set branch_target [balance_stage [dict get $stages branch] Y $branch_sizes 60]
-  set leaf_target [balance_stage [dict get $stages gate] GCLK $gate_sizes 75]
-  balance_stage [dict get $stages leaf] Y $leaf_sizes 75 $leaf_target
+  set leaf_target [balance_stage [dict get $stages gate] GCLK $gate_sizes 55]
+  balance_stage [dict get $stages leaf] Y $leaf_sizes 55 $leaf_target
 
   # The SRAMs are clocked 15 ps ahead of the flops, which spares hold buffers
   # at their inputs and costs the read paths no more than the early edge.

@@ -155,15 +155,11 @@ foreach group [clusters $flop_items 24 36] {
 # 30 um, with the same enable and test enable. A gate that drove buffers of its
 # own instead added a stage to its flops, and its output net, 60 to 100 um
 # long, reached those buffers with 157 ps of slew on the global route.
-# An ICGx4 on 12 to 32 flops left up to 72 ps of clock slew at TT on 198
-# flops (r14, limit 60 ps), so a gate with more than 8 flops is an ICGx8DC,
-# whose output slew into 46 fF is half that of the ICGx4 in the TT tables.
-set small_gate ICGx4_ASAP7_75t_SL
-set large_gate ICGx8DC_ASAP7_75t_SL
-set large_gate_loads 8
+set gate_cell [$db findMaster ICGx4_ASAP7_75t_SL]
 set clones 0
 foreach iterm $gates {
   set inst [$iterm getInst]
+  $inst swapMaster $gate_cell
   set output [[$inst findITerm GCLK] getNet]
   set items {}
   foreach load [$output getITerms] {
@@ -171,28 +167,23 @@ foreach iterm $gates {
       lappend items [concat $load [center [$load getInst]] 0]
     }
   }
-  set gate_name [expr {[llength $items] > $large_gate_loads ? $large_gate : $small_gate}]
-  $inst swapMaster [$db findMaster $gate_name]
   lassign [box_center $items] x y
   if {[span $items] <= 45} {
     place_at $inst $x $y
     lassign [center $inst] x y
-    lappend leaf_drivers [list $iterm $x $y [pin_cap $gate_name CLK]]
+    lappend leaf_drivers [list $iterm $x $y [pin_cap ICGx4_ASAP7_75t_SL CLK]]
     continue
   }
   set groups [clusters $items 12 30]
-  set gate_name [expr {[llength [lindex $groups 0]] > $large_gate_loads ? $large_gate : $small_gate}]
-  $inst swapMaster [$db findMaster $gate_name]
   lassign [mean_point [lindex $groups 0]] x y
   place_at $inst $x $y
   lassign [center $inst] x y
-  lappend leaf_drivers [list $iterm $x $y [pin_cap $gate_name CLK]]
+  lappend leaf_drivers [list $iterm $x $y [pin_cap ICGx4_ASAP7_75t_SL CLK]]
   set index 0
   foreach group [lrange $groups 1 end] {
     incr index
     set name [$inst getName]_clone_$index
-    set gate_name [expr {[llength $group] > $large_gate_loads ? $large_gate : $small_gate}]
-    set clone [odb::dbInst_create $block [$db findMaster $gate_name] $name]
+    set clone [odb::dbInst_create $block $gate_cell $name]
     foreach pin {ENA SE} {
       [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
     }
@@ -206,7 +197,7 @@ foreach iterm $gates {
     lassign [mean_point $group] x y
     place_at $clone $x $y
     lassign [center $clone] x y
-    lappend leaf_drivers [list [$clone findITerm CLK] $x $y [pin_cap $gate_name CLK]]
+    lappend leaf_drivers [list [$clone findITerm CLK] $x $y [pin_cap ICGx4_ASAP7_75t_SL CLK]]
     incr clones
   }
 }

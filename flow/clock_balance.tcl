@@ -114,12 +114,14 @@ proc balance_tree {} {
   set leaf_sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 
   # The leaf limits are set at SS on placement estimates. A limit of 75 ps
-  # there gave up to 89 ps at SS and 72 ps at TT after routing (r14, 198 flops
-  # over sign-off's 60 ps at TT), so gates and leaves now stop at 55 ps, with
-  # the ICGx5p33DC to ICGx8DC for gates on 32 flops.
+  # on gates gave up to 89 ps at SS and 72 ps at TT after routing (r14, 198
+  # flops behind 18 gates over sign-off's 60 ps at TT), so gates now stop at
+  # 55 ps, with the ICGx5p33DC to ICGx8DC for gates on 32 flops. The free
+  # leaves met the limit at 75 ps; at 55 ps the largest buffer missed it and
+  # their latest arrival rose from 382.9 to 434.2 ps (r15 trial 2).
   set branch_target [balance_stage [dict get $stages branch] Y $branch_sizes 60]
   set leaf_target [balance_stage [dict get $stages gate] GCLK $gate_sizes 55]
-  balance_stage [dict get $stages leaf] Y $leaf_sizes 55 $leaf_target
+  balance_stage [dict get $stages leaf] Y $leaf_sizes 75 $leaf_target
 
   # The SRAMs are clocked 15 ps ahead of the flops, which spares hold buffers
   # at their inputs and costs the read paths no more than the early edge.

@@ -109,18 +109,17 @@ proc tree_stages {} {
 proc balance_tree {} {
   set stages [tree_stages]
   set branch_sizes {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-  set gate_sizes {ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
-    ICGx5p33DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+  set gate_sizes {ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
   set leaf_sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 
-  # The leaf limits are set at SS on placement estimates. A limit of 75 ps
-  # on gates gave up to 89 ps at SS and 72 ps at TT after routing (r14, 198
-  # flops behind 18 gates over sign-off's 60 ps at TT), so gates now stop at
-  # 55 ps, with the ICGx5p33DC to ICGx8DC for gates on 32 flops. The free
-  # leaves met the limit at 75 ps; at 55 ps the largest buffer missed it and
-  # their latest arrival rose from 382.9 to 434.2 ps (r15 trial 2).
+  # Gate slew at TT is repaired on the extracted route (flow/post_route_clock.tcl
+  # and post_route_repair.tcl). Here, with the ICGx5p33DC to ICGx8DC among the
+  # gate sizes and a 55 ps limit, each whole-stage trial loaded the branches
+  # with those gates' larger clock inputs (5.9 fF against 2.2 fF): the gate
+  # target rose from 383.5 to 411.6 ps and the latest free leaf from 382.9 to
+  # 434.2 ps at the tree stage (r15 trials 2 and 3).
   set branch_target [balance_stage [dict get $stages branch] Y $branch_sizes 60]
-  set leaf_target [balance_stage [dict get $stages gate] GCLK $gate_sizes 55]
+  set leaf_target [balance_stage [dict get $stages gate] GCLK $gate_sizes 75]
   balance_stage [dict get $stages leaf] Y $leaf_sizes 75 $leaf_target
 
   # The SRAMs are clocked 15 ps ahead of the flops, which spares hold buffers

@@ -290,10 +290,13 @@ set port_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]
 set rise [expr {abs($root_y - $port_y)}]
 set length [expr {$rise + abs($root_x - $port_x)}]
 set stages [expr {int(ceil($length / 80.0))}]
-# The trunk keeps double spacing on M6 and M7 at the default width. A double
+# The trunk gets triple width and double spacing on M6 and M7 only. A double
 # width on every layer left 26 router markers where the trunk dropped to its
-# buffer pins, and the deck bars even multiples of the minimum width (r14).
-create_ndr -name nqe_clock_trunk -spacing {M6 *2 M7 *2}
+# buffer pins, and the deck bars even multiples of the minimum width (M4.W.3
+# to M7.W.3, r14). At the default width the trunk stages took about 50 ps
+# each and the latest sink 462.9 ps at the tree stage, against 37 ps and
+# 419.6 ps at double width (r15).
+create_ndr -name nqe_clock_trunk -width {M6 *3 M7 *3} -spacing {M6 *2 M7 *2}
 set load $root_iterm
 for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
   set distance [expr {$length * $stage / $stages}]

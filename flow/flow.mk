@@ -22,9 +22,11 @@ STAGE_INPUTS_place = flow/scan_stitch.tcl flow/supplies.tcl
 STAGE_INPUTS_cts = flow/config_backend.mk flow/pre_cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/scan_restitch.tcl
 STAGE_INPUTS_grt = flow/config_route.mk flow/pre_grt.tcl flow/post_grt.tcl
 STAGE_INPUTS_route = flow/config_route.mk
+STAGE_INPUTS_postroute = flow/post_route_common.tcl flow/post_route_extract.tcl flow/post_route_clock.tcl \
+	flow/post_route_repair.tcl flow/post_route_droute.tcl constraints/nqe_func.sdc
 STAGE_INPUTS_final = flow/layer_rc.tcl
 
-.PHONY: synth floorplan gpl place cts grt route final check-floorplan test-check-floorplan flow-picture FORCE
+.PHONY: synth floorplan gpl place cts grt route postroute final check-floorplan test-check-floorplan flow-picture FORCE
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -78,8 +80,48 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/grt.done
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# Repair on the extracted routed design, with the changed nets routed again.
+# The router's own result stays as 5_3_fillcell.odb, the repaired one becomes
+# 5_route.odb. A detailed route that stops on DRT-1231 runs again with the
+# nets it names stripped too.
+postroute: $(FLOW_STAMPS)/postroute.done
+POST_ROUTE_RUN = $(ORFS) run
+POST_ROUTE_LOGS = $(FLOW_BUILD)/logs/asap7/nqe/base
+# sign-off's clock slew limit at TT (60 ps), less a margin
+POST_ROUTE_CLOCK_SLEW = 57
+# the clock slew is read at TT alone
+POST_ROUTE_TT = CORNERS=typ 'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' POST_ROUTE_CLOCK_SLEW=$(POST_ROUTE_CLOCK_SLEW)
+$(FLOW_STAMPS)/postroute.done: $(FLOW_STAMPS)/postroute.hash $(FLOW_STAMPS)/route.done
+	$(POST_ROUTE_RUN) RUN_SCRIPT=$(abspath flow/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_4_0_extract \
+		POST_ROUTE_ODB=5_3_fillcell.odb POST_ROUTE_SPEF=$(abspath $(FLOW_RESULTS))/5_4_routed.spef \
+		POST_ROUTE_LABEL="routed, before repair" > /dev/null
+	$(POST_ROUTE_RUN) $(POST_ROUTE_TT) RUN_SCRIPT=$(abspath flow/post_route_clock.tcl) RUN_LOG_NAME_STEM=5_4_0_clock \
+		POST_ROUTE_ODB=5_3_fillcell.odb POST_ROUTE_SPEF=$(abspath $(FLOW_RESULTS))/5_4_routed.spef \
+		POST_ROUTE_CLOCK_LEAVES=$(abspath $(FLOW_RESULTS))/5_4_clock_leaves.txt POST_ROUTE_LABEL="routed, before repair" > /dev/null
+	$(POST_ROUTE_RUN) RUN_SCRIPT=$(abspath flow/post_route_repair.tcl) RUN_LOG_NAME_STEM=5_4_1_repair \
+		POST_ROUTE_SPEF=$(abspath $(FLOW_RESULTS))/5_4_routed.spef \
+		POST_ROUTE_CLOCK_LEAVES=$(abspath $(FLOW_RESULTS))/5_4_clock_leaves.txt > /dev/null
+	rm -f $(FLOW_RESULTS)/5_4_route_nets.txt
+	@for attempt in 1 2 3; do \
+		$(POST_ROUTE_RUN) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(abspath flow/post_route_droute.tcl) \
+			RUN_LOG_NAME_STEM=5_4_2_route_$$attempt > /dev/null; \
+		status=$$?; \
+		grep "^post_route:" $(POST_ROUTE_LOGS)/5_4_2_route_$$attempt.log; \
+		if [ $$status -eq 0 ] || ! grep -q "^post_route: retry after DRT-1231" $(POST_ROUTE_LOGS)/5_4_2_route_$$attempt.log; then break; fi; \
+	done; \
+	exit $$status
+	cp $(FLOW_RESULTS)/5_4_2_route.odb $(FLOW_RESULTS)/5_route.odb
+	$(POST_ROUTE_RUN) RUN_SCRIPT=$(abspath flow/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_4_3_extract \
+		POST_ROUTE_ODB=5_route.odb POST_ROUTE_SPEF=$(abspath $(FLOW_RESULTS))/5_4_repaired.spef \
+		POST_ROUTE_LABEL="after repair and route" > /dev/null
+	$(POST_ROUTE_RUN) $(POST_ROUTE_TT) RUN_SCRIPT=$(abspath flow/post_route_clock.tcl) RUN_LOG_NAME_STEM=5_4_3_clock \
+		POST_ROUTE_ODB=5_route.odb POST_ROUTE_SPEF=$(abspath $(FLOW_RESULTS))/5_4_repaired.spef \
+		POST_ROUTE_CLOCK_LEAVES=$(abspath $(FLOW_RESULTS))/5_4_clock_leaves_after.txt POST_ROUTE_LABEL="after repair and route" > /dev/null
+	grep -h "^post_route:" $(POST_ROUTE_LOGS)/5_4_[0-3]_*.log
+	touch $@
+
 # density fill, final report with extraction, netlist and GDS
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/postroute.done
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@

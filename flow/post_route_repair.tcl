@@ -1,0 +1,136 @@
+# Repair on the extracted parasitics of the routed design: slew, capacitance
+# and fanout, then setup, then hold. Only new and resized cells move; the
+# nets whose pins changed or moved lose their wires, get a global route, and
+# are routed in detail by post_route_droute.tcl.
+source $::env(FLOW_DIR)/post_route_common.tcl
+
+post_route_load 5_3_fillcell.odb
+read_spef $::env(POST_ROUTE_SPEF)
+post_route_figures "before repair"
+
+set block [ord::get_db_block]
+
+# Each net's pins, with the master and place of their cells, before repair.
+proc net_signatures {} {
+  set block [ord::get_db_block]
+  set signatures {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+remove_fillers
+set before [net_signatures]
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
+global_route -start_incremental
+
+# Leaf drivers listed by post_route_clock.tcl for clock slew at TT get a
+# larger cell: a gate the ICGx8DC, whose output slew into 46 fF is half that
+# of the ICGx4 in the TT tables, and a buffer two sizes up.
+set leaf_ladder {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set upsized 0
+set file [open $::env(POST_ROUTE_CLOCK_LEAVES)]
+set leaf_names [lsearch -all -inline -not -exact [split [string trim [read $file]] \n] ""]
+close $file
+foreach name $leaf_names {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    set choice ICGx8DC_ASAP7_75t_SL
+  } elseif {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_} $master -> size]} {
+    set index [lsearch -glob $leaf_ladder ${size}_*]
+    set choice [lindex $leaf_ladder [expr {min($index + 2, [llength $leaf_ladder] - 1)}]]
+  } else {
+    error "post_route: leaf driver $name is a $master, neither a gate nor a buffer"
+  }
+  if {$choice ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $choice]
+    incr upsized
+  }
+}
+puts "post_route: $upsized of [llength $leaf_names] clock leaf drivers given a larger cell"
+
+# The resizer times unchanged nets on the extracted parasitics and nets that
+# it changes on their global route.
+repair_design_helper
+set ::env(TNS_END_PERCENT) 100
+repair_timing_helper -setup -skip_last_gasp
+post_route_figures "after setup repair"
+repair_timing_helper -hold
+post_route_figures "after hold repair"
+
+# Cells that were there before keep their place.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {3000 600}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Counts of what changed, for the run records.
+set added 0
+set resized 0
+set moved 0
+set names {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set names $name 1
+  if {![dict exists $cells_before $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $cells_before $name] master location
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {$location ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set removed 0
+foreach name [dict keys $cells_before] {
+  if {![dict exists $names $name]} {
+    incr removed
+  }
+}
+puts "post_route: cells $added added, $removed removed, $resized resized, $moved moved"
+
+# Wires of every net whose pins changed or moved go; the router connects them again.
+set after [net_signatures]
+set stripped 0
+set changed 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  incr changed
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr stripped
+  }
+}
+puts "post_route: $changed nets changed, wires of $stripped removed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route.rpt
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_1_repair.odb

@@ -293,9 +293,10 @@ set stages [expr {int(ceil($length / 80.0))}]
 # The trunk gets triple width and double spacing on M6 and M7 only. A double
 # width on every layer left 26 router markers where the trunk dropped to its
 # buffer pins, and the deck bars even multiples of the minimum width (M4.W.3
-# to M7.W.3, r14). At the default width the trunk stages took about 50 ps
-# each and the latest sink 462.9 ps at the tree stage, against 37 ps and
-# 419.6 ps at double width (r15).
+# to M7.W.3, r14). The tree stage estimates clock wires on M5, where the
+# rule is now the default, so its trunk stages read about 50 ps against 37 ps
+# with r14's rule on every layer, whatever the width on M6 and M7 (r15); the
+# routed trunk is judged from global routing on.
 create_ndr -name nqe_clock_trunk -width {M6 *3 M7 *3} -spacing {M6 *2 M7 *2}
 set load $root_iterm
 for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {

@@ -419,6 +419,22 @@ that balance could only delay the early leaves to the latest one (r13), and
 its parasitics, estimated inside an incremental global route, stopped the
 repair that follows (r14).
 
+Clock slew at the flops is judged at TT, where sign-off reads it. The leaf
+limits of the balance are set at SS on placement estimates, and a limit of
+75 ps there left 198 flops behind 18 gates of 12 to 32 flops over 60 ps at TT
+after routing (r14). Larger gate sizes in the balance did not serve: each
+whole-stage trial loads the branches with the larger gates' clock inputs
+(5.9 fF for the ICGx8DC against 2.2 fF), and the latest leaf at the tree stage
+rose from 382.9 to 434.2 ps (r15). The post-route stage reads the slew at TT
+on the extracted design instead and gives each leaf driver over 57 ps a
+larger cell, an ICGx8DC for a gate (``flow/post_route_clock.tcl``).
+
+The trunk carries a rule of triple width and double spacing on M6 and M7.
+The tree stage estimates every clock wire on M5, where the rule is the
+default, so there the trunk reads about 50 ps a stage whatever its width on
+M6 and M7 (r15); r14's rule, double width on every layer, read 37 ps, but
+broke the deck's width rules where the trunk dropped to its buffers.
+
 Stage delays measured on the H-tree at SS, with wires estimated on M5
 (run r13, tree E), are 37 ps for each trunk stage and 35 to 53 ps for each
 H-tree level, against the 90 ps for the trunk and 120 ps for all branching

@@ -101,13 +101,16 @@ $(FLOW_STAMPS)/postroute.done: $(FLOW_STAMPS)/postroute.hash $(FLOW_STAMPS)/rout
 	$(POST_ROUTE_RUN) RUN_SCRIPT=$(abspath flow/post_route_repair.tcl) RUN_LOG_NAME_STEM=5_4_1_repair \
 		POST_ROUTE_SPEF=$(abspath $(FLOW_RESULTS))/5_4_routed.spef \
 		POST_ROUTE_CLOCK_LEAVES=$(abspath $(FLOW_RESULTS))/5_4_clock_leaves.txt > /dev/null
-	rm -f $(FLOW_RESULTS)/5_4_route_nets.txt
+	rm -f $(FLOW_RESULTS)/5_4_route_pins.txt
 	@for attempt in 1 2 3; do \
 		$(POST_ROUTE_RUN) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(abspath flow/post_route_droute.tcl) \
 			RUN_LOG_NAME_STEM=5_4_2_route_$$attempt > /dev/null; \
 		status=$$?; \
-		grep "^post_route:" $(POST_ROUTE_LOGS)/5_4_2_route_$$attempt.log; \
-		if [ $$status -eq 0 ] || ! grep -q "^post_route: retry after DRT-1231" $(POST_ROUTE_LOGS)/5_4_2_route_$$attempt.log; then break; fi; \
+		log=$(POST_ROUTE_LOGS)/5_4_2_route_$$attempt.log; \
+		grep "^post_route:" $$log; \
+		if [ $$status -eq 0 ] || ! grep -q "^post_route: retry after DRT-1231" $$log; then break; fi; \
+		sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log >> $(FLOW_RESULTS)/5_4_route_pins.txt; \
+		if [ ! -s $(FLOW_RESULTS)/5_4_route_pins.txt ]; then echo "post_route: DRT-1231 names no pin"; break; fi; \
 	done; \
 	exit $$status
 	cp $(FLOW_RESULTS)/5_4_2_route.odb $(FLOW_RESULTS)/5_route.odb

@@ -52,16 +52,20 @@ $(ECO_RESULTS)/1_patch.odb: $(ECO_FLOW)/stamps/synth.done $(ECO_ODB) flow/eco/ne
 		|| { tail -20 $(ECO_LOGS)/1_patch.log; exit 1; }
 	grep "^eco:" $(ECO_LOGS)/1_patch.log
 
-# Detailed route, fill and supplies. A route that stops on DRT-1231 names its
-# nets in 2_route_nets.txt and runs again.
+# Detailed route, fill and supplies. A route that stops on DRT-1231 exits
+# with status 3; the pins that its log names go to 2_route_pins.txt, and the
+# route runs again with their nets stripped.
 $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def &: $(ECO_RESULTS)/1_patch.odb flow/eco/route.tcl
-	rm -f $(ECO_RESULTS)/2_route_nets.txt
+	rm -f $(ECO_RESULTS)/2_route_pins.txt
 	@for attempt in 1 2 3; do \
+		log=$(ECO_LOGS)/2_route_$$attempt.log; \
 		$(ECO_ENV) ECO_FILL_CELLS='$(call flow_variable,FILL_CELLS)' $(ECO_OPENROAD) flow/eco/route.tcl \
-			> $(ECO_LOGS)/2_route_$$attempt.log 2>&1; \
+			> $$log 2>&1; \
 		status=$$?; \
-		grep "^eco:" $(ECO_LOGS)/2_route_$$attempt.log; \
+		grep "^eco:" $$log; \
 		if [ $$status -ne 3 ]; then break; fi; \
+		sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log >> $(ECO_RESULTS)/2_route_pins.txt; \
+		if [ ! -s $(ECO_RESULTS)/2_route_pins.txt ]; then echo "eco: DRT-1231 names no pin"; break; fi; \
 	done; \
 	if [ $$status -ne 0 ]; then tail -20 $(ECO_LOGS)/2_route_$$attempt.log; fi; \
 	exit $$status

@@ -10,52 +10,40 @@ if {$available <= $::env(ECO_ROUTE_MEMORY_GB)} {
     error "eco: detailed route not started, $available GB available against more than $::env(ECO_ROUTE_MEMORY_GB) GB needed"
 }
 
-# Nets named by an earlier attempt that stopped on DRT-1231 (a pin without an
-# access point) lose their wires too and are routed again.
-set retry $results/2_route_nets.txt
+# Pins named by an earlier attempt that stopped on DRT-1231 (a pin without an
+# access point) have their nets' wires removed, and the route runs again.
+# flow/eco.mk takes the pins from that attempt's log, since the error that
+# detailed_route returns names only the code.
+set retry $results/2_route_pins.txt
 if {[file exists $retry]} {
     set file [open $retry]
-    set names [split [string trim [read $file]] \n]
+    set names [lsearch -all -inline -not -exact [split [string trim [read $file]] \n] ""]
     close $file
+    set stripped 0
     foreach name $names {
-        set net [$block findNet $name]
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL"} {
+            error "eco: no pin $name in the design"
+        }
+        set net [$iterm getNet]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
+            incr stripped
         }
     }
-    puts "eco: wires of [llength $names] nets from the last attempt removed"
+    puts "eco: wires of $stripped nets on [llength $names] pins from the last attempt removed"
 }
 
 set_thread_count $::env(ECO_THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7
-set status [catch {
+if {[catch {
     detailed_route -output_drc $results/2_route_drc.rpt -droute_end_iter 20 -verbose 1
-} message]
-if {$status} {
-    if {![string match *DRT-1231* $message]} {
-        error $message
+} message]} {
+    if {[string match *DRT-1231* $message]} {
+        puts "eco: retry after DRT-1231"
+        exit 3
     }
-    set nets {}
-    foreach word [regexp -all -inline {[^\s,;:'"()]+} $message] {
-        set net [$block findNet $word]
-        if {$net eq "NULL" && [string first / $word] > 0} {
-            set iterm [$block findITerm $word]
-            if {$iterm ne "NULL"} {
-                set net [$iterm getNet]
-            }
-        }
-        if {$net ne "NULL"} {
-            dict set nets [$net getName] 1
-        }
-    }
-    if {![dict size $nets]} {
-        error "eco: DRT-1231 names no net of the design: $message"
-    }
-    set file [open $retry a]
-    puts $file [join [dict keys $nets] \n]
-    close $file
-    puts "eco: DRT-1231 on [join [dict keys $nets] {, }]; run the route again"
-    exit 3
+    error $message
 }
 
 set markers 0

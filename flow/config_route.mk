@@ -10,9 +10,13 @@ export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
-# a bound on the detailed router's repair passes; markers left after them are
-# read from sign-off
-export DETAILED_ROUTE_END_ITERATION = 20
+# The flow's detailed route gives only the wires that the post-route repair
+# extracts, so it stops after its first pass (37 minutes at 12 threads in
+# r14, every net routed). The post-route stage then routes the repaired
+# design again from the guides with the full bound of 20 passes; markers left
+# after them are read from sign-off.
+export DETAILED_ROUTE_END_ITERATION = 1
+export POST_ROUTE_END_ITERATION = 20
 
 # finishing
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -23,7 +23,7 @@ STAGE_INPUTS_cts = flow/config_backend.mk flow/pre_cts.tcl flow/clock_tree.tcl f
 STAGE_INPUTS_grt = flow/config_route.mk flow/pre_grt.tcl flow/post_grt.tcl
 STAGE_INPUTS_route = flow/config_route.mk
 STAGE_INPUTS_postroute = flow/post_route_common.tcl flow/post_route_extract.tcl flow/post_route_clock.tcl \
-	flow/post_route_repair.tcl flow/post_route_droute.tcl constraints/nqe_func.sdc
+	flow/post_route_repair.tcl flow/post_route_droute.tcl constraints/nqe_func.sdc flow/config_route.mk
 STAGE_INPUTS_final = flow/layer_rc.tcl
 
 .PHONY: synth floorplan gpl place cts grt route postroute final check-floorplan test-check-floorplan flow-picture FORCE
@@ -80,10 +80,11 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/grt.done
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Repair on the extracted routed design, with the changed nets routed again.
-# The router's own result stays as 5_3_fillcell.odb, the repaired one becomes
+# Repair on the extracted routed design, then a whole detailed route of the
+# repaired design from its guides (flow/post_route_repair.tcl says why). The
+# first route's result stays as 5_3_fillcell.odb, the repaired one becomes
 # 5_route.odb. A detailed route that stops on DRT-1231 runs again with the
-# nets it names stripped too.
+# nets of the pins it names stripped.
 postroute: $(FLOW_STAMPS)/postroute.done
 POST_ROUTE_RUN = $(ORFS) run
 POST_ROUTE_LOGS = $(FLOW_BUILD)/logs/asap7/nqe/base

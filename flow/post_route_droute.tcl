@@ -1,5 +1,5 @@
-# Detailed route of the nets that the post-route repair changed, antenna
-# repair, fill and supplies. A route that stops on DRT-1231 (a pin without an
+# Detailed route of the repaired design from its guides, antenna repair,
+# fill and supplies. A route that stops on DRT-1231 (a pin without an
 # access point, seen on nets the repair did not touch) exits with status 3;
 # flow/flow.mk then lists the pins that the log names in 5_4_route_pins.txt,
 # and their nets lose their wires before the route runs again.
@@ -29,7 +29,7 @@ if {[file exists $retry]} {
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_route_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  -droute_end_iter $::env(POST_ROUTE_END_ITERATION) -verbose 1]
 
 proc route {arguments} {
   if {[catch {detailed_route {*}$arguments} message]} {

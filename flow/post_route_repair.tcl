@@ -1,7 +1,8 @@
-# Repair on the extracted parasitics of the routed design: slew, capacitance
-# and fanout, then setup, then hold. Only new and resized cells move; the
-# nets whose pins changed or moved lose their wires, get a global route, and
-# are routed in detail by post_route_droute.tcl.
+# Repair on the extracted parasitics of the routed design: clock leaf slew at
+# TT, then data slew and capacitance, setup and hold. Only new and resized
+# cells move, and the changed nets get an incremental global route. Then every
+# signal net loses its wires, and post_route_droute.tcl routes the whole
+# design again from the global route's guides, which every net keeps.
 source $::env(FLOW_DIR)/post_route_common.tcl
 
 post_route_load 5_3_fillcell.odb
@@ -117,9 +118,8 @@ foreach name [dict keys $cells_before] {
 }
 puts "post_route: cells $added added, $removed removed, $resized resized, $moved moved"
 
-# Wires of every net whose pins changed or moved go; the router connects them again.
+# Nets whose pins changed or moved get a global route of their own.
 set after [net_signatures]
-set stripped 0
 set changed 0
 dict for {name pins} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
@@ -127,10 +127,24 @@ dict for {name pins} $after {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route.rpt
+
+# Then every signal net loses its wires. Routing only the changed nets on the
+# routed design cost as much as a whole route (every pin read again, the
+# whole die in the first two passes) and stopped twice on DRT-1231 at flops
+# the repair had not touched (r15); the flow's whole route from the guides
+# met no such stop (r14).
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
     incr stripped
   }
 }
-puts "post_route: $changed nets changed, wires of $stripped removed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route.rpt
+puts "post_route: $changed nets changed; wires of all $stripped routed signal nets removed"
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_1_repair.odb

@@ -162,3 +162,23 @@ views are estimates.
      -
      -
      - :doc:`r14_clean_signoff_run`
+   * - r15a
+     - post-route repair on r14's routed database; its detailed route stopped on DRT-1231
+     - 0.0 before the route
+     - 0 before the route
+     - +10.0 before the route
+     -
+     -
+     -
+     -
+     - :doc:`r15_post_route_repair`
+   * - r15b
+     - clock tree from commit 3bc8b0f and 5c058ef on r14's placement (trunk rule), global route
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r15_post_route_repair`

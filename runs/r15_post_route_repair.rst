@@ -1,0 +1,140 @@
+r15: repair after the detailed route, and the tree with the trunk's new rule
+============================================================================
+
+Two things ran side by side. The post-route stage (``make postroute``,
+``flow/post_route_*.tcl``) was written and run on r14's routed database
+(``5_3_fillcell.odb`` of r14, commit 14d2bab), in a work folder of its own,
+and the result was finished and signed off (r15a). The flow from the clock
+tree on was run again from commit 3bc8b0f on r14's placed database, whose
+stage inputs are unchanged, with the trunk's spacing-only rule (r15b).
+
+r15a: the post-route stage on r14
+---------------------------------
+
+The stage runs in five sessions of the flow's own set-up (``make run``):
+
+#. extraction of the routed design into a SPEF, in a session that writes no
+   database, since ``extract_parasitics`` rewrites the wires it reads
+   (OpenROAD issue 11471, "extract_parasitics corrupts the routing it
+   measures");
+#. clock slew at every flop clock pin at TT, with the TT libraries alone, as
+   sign-off reads it; leaf drivers with a pin over 57 ps (sign-off's 60 ps
+   less 3) are listed;
+#. the repair on that SPEF: listed clock gates become ICGx8DC and listed
+   buffers two sizes larger, then ``repair_design``, ``repair_timing -setup``
+   over every failing endpoint and ``repair_timing -hold`` with the flow's
+   10 ps margin; unchanged cells are locked for the legalizer; every net whose
+   pins changed or moved loses its wires and gets an incremental global route;
+#. the detailed route of those nets, at the route's 12 threads in the flow
+   (8 here), with a retry that strips the nets named by DRT-1231, then antenna
+   check, fill and supplies;
+#. extraction and the TT clock slew again, for the figures after.
+
+The first step read exactly what sign-off read on r14's final database:
+setup -69.3 ps at SS, 252 pins over the slew limit and 72.3 ps of clock slew
+at TT.
+
+.. list-table:: Repair on r14's routed database (``5_4_1_repair.log``)
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS, TNS (ps), failing endpoints
+     - Hold WNS (ps), endpoints
+     - Slew violations counted
+   * - routed, before repair
+     - -69.3, -16,237.7, 820
+     - -18.3, 70
+     - 252
+   * - after ``repair_design`` and setup repair
+     - 0.0, 0, 0
+     - -18.3, 71
+     - 49
+   * - after hold repair
+     - 0.0, 0, 0
+     - +10.0, 0
+     - 49
+
+The clock step listed 33 leaf drivers behind 391 flop clock pins over 57 ps
+at TT (worst 72.3 ps). The slew count is the stage's (``sta`` violation
+count); a report on ``5_4_1_repair.odb`` with the routed SPEF listed 113 pins
+over 320 ps, 19 of them at the inputs of buffers that ``repair_design`` had
+just inserted, whose nets still carry the extracted wire of the net they were
+cut from. Changed nets are timed on such stale or estimated parasitics until
+they are routed and extracted again. ``repair_design`` inserted 79 buffers on 75 nets;
+setup repair resized 343 cells, 318 of them to another threshold voltage, and
+swapped pins on 20, with no new buffer, in 12 minutes; hold repair inserted
+about 420 buffers in 3 minutes. In all 632 cells were added and 384 resized
+(the clock drivers among them), and none moved; about 2,100 nets were
+routed again.
+
+The first detailed route (8 threads) read every pin again (12.6 minutes) and
+ran its first pass over the whole die (37 minutes, 6,693 markers at 90%,
+40.3 GB), so a route after repair costs about what the first pass of the
+flow's own route costs, however few nets changed. It then stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_be_link_5.slice\[13\].held\[23\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_be_link_3.slice\[3\].held\[12\]$_DFF_P_/SE does not have access point
+   Error: post_route_droute.tcl, 59 post_route: DRT-1231 names no net of the design: DRT-1231
+
+Both flops sit beside gates that the clock step had made ICGx8DC, which are
+2.6 um wide against 1.1 um. The error that ``detailed_route`` returns names
+only the code, so the retry found no net to strip. The retry now takes the
+pins from the route's log (commit 6c47d9c). The second attempt, with the
+wires of the two pins' nets removed, stopped the same way two passes later:
+
+.. list-table:: Detailed route after repair, second attempt (8 threads)
+   :header-rows: 1
+
+   * - Step
+     - Minutes
+     - Markers after it
+   * - pin access of every instance
+     - 15
+     -
+   * - pass 0, whole die
+     - 40.2
+     - 7,608
+   * - pass 1
+     - 41.0
+     - 866
+   * - pass 2
+     - stopped at 20%
+     - 916 at 20%
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_be_link_4.slice\[3\].held\[14\]$_DFF_P_/D does not have access point
+   post_route: retry after DRT-1231
+
+The peak was 40.5 GB. The three pins belong to flops in the back-end link
+slices. Within 3 um of them in their rows and the rows beside, no cell is new,
+resized or moved by the repair (read from ``5_4_1_repair.odb``), and their
+nets had not been stripped: as the closing notes of ``signoff help closing``
+say, the route stops on nets that the change did not touch. The flow's own
+route of the same database (r14) met no DRT-1231.
+
+What it costs: a route after repair reads every pin again and routes the
+whole die in its first two passes, about 95 minutes at 8 threads, whatever
+the size of the change, and each retry costs that again. A third attempt
+could not end inside this session, so r15a was not routed, finished or signed
+off, and the stage's figures after routing were not measured.
+
+A probe on ``5_4_1_repair.odb`` ran ``pin_access`` and found a preferred
+access point on every pin of every signal net, the three above included, so
+the stop cannot be foreseen from the pin-access step. Every one of the 96,513
+signal nets of that database carries its guides.
+
+Changed after r15 (commits after 6c47d9c, not yet run): the stage strips the
+wires of every signal net once the changed nets have their global route, and
+routes the whole repaired design from the guides with the bound of 20 passes,
+as the flow's own route did in r14 without a DRT-1231 stop. The flow's first
+route now stops after its first pass (``DETAILED_ROUTE_END_ITERATION = 1``),
+since it only gives the wires that the repair extracts. From r14's stage
+times, ``make signoff`` would then take about 6 hours 40 minutes: the first
+route about 45 minutes, the repair about 30, the second route about
+155.
+
+The repair figures above stand on the extracted database with the changed
+nets estimated; they are not sign-off figures.

@@ -17,21 +17,29 @@ The picture is the routed database of run r14 without fill, taps and decaps
 channel blockages yellow), drawn by `scripts/layout_picture.tcl` with
 `PICTURE_ODB` set to `5_route.odb`, whose cells are those of `6_final.odb`.
 
-**Status: not signed off.** The whole flow ran from a clean checkout with
-`make signoff` (run r14, tree E). The router ended its 20 passes with 26
-markers, and the whole `signoff run --record` and the project's own checks
-ran on the routed block (the scan and reset checks by hand, after make
-stopped at the failing clock check). Against the first pass (r08), setup at
-SS went from -304.0 to -69.3 ps, hold at FF from -133.3 to -17.1 ps, data
-slew from 524 to 391 ps, clock slew at TT from 308 to 72.3 ps, clock
-insertion at SS from 565.6 to 440.0 ps and skew from 202.1 to 74.1 ps, and
-the static drop from 2.74% to 1.90%, which now passes. The verdict is still
-SIGNOFF FAIL: setup, hold, data and clock slew, the clock trunk's router and
-DRC markers and the clock insertion at SS stay open, each in
-`signoff/pending` and below. The coalescing-disable ECO and the hand-off
-views have their scripts (runs r10, r11). The views were built from r14; the
-ECO has been placed on the r14 placement but not routed or signed off, so
-release 1.0 is not cut.
+**Status: not signed off.** The last whole sign-off ran on the database of
+run r14, built by `make signoff` from a clean checkout with tree E. Against
+the first pass (r08), setup at SS went from -304.0 to -69.3 ps, hold at FF
+from -133.3 to -17.1 ps, data slew from 524 to 391 ps, clock slew at TT from
+308 to 72.3 ps, clock insertion at SS from 565.6 to 440.0 ps and skew from
+202.1 to 74.1 ps, and the static drop from 2.74% to 1.90%, which passes. The
+verdict was SIGNOFF FAIL: setup, hold, data and clock slew, the clock trunk's
+router and DRC markers and the clock insertion at SS stay open, each in
+`signoff/pending` and below.
+
+Since then the flow has a post-route stage (`make postroute`, run r15): it
+repairs clock leaf slew at TT, data slew, setup and hold on the extracted
+routed design and routes the changed nets again. On r14's routed database
+the repair took setup from -69.3 to 0.0 ps and hold from -18.3 to +10.0 ps
+(the stage's own extraction, which read r14 exactly as sign-off did), but its
+route of the changed nets stopped twice on DRT-1231 at pins the repair had
+not touched, after 50 and 110 minutes, so no repaired database has been
+routed or signed off. The stage now routes the repaired design whole from its
+guides instead, which has not been run. The clock trunk's rule is now triple width and double spacing on M6 and
+M7 (r15), which has not been routed. The coalescing-disable ECO and the
+hand-off views have their scripts (runs r10, r11); the views were built from
+r14, the ECO has been placed on the r14 placement but not routed or signed
+off, so release 1.0 is not cut.
 
 **RTL freeze.** The RTL is frozen at commit eddfd6a (the content of `rtl/`
 since then). The die outline at freeze is 320.976 x 161.730 um (51,911 um2,
@@ -66,6 +74,7 @@ checkout with `make signoff`.
 | power, workload at 900 MHz | not specified | 100.65 mW (estimate, fakeram views) | r14 | 14d2bab |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | pass; survivors listed in r06 | r14 | 14d2bab |
 | ECO instances changed | below 2% | 0.57% (505 added, 14 removed) on the placed database of r14, not routed | r11 | 5c952e5 |
+| repair after the detailed route | not specified | setup -69.3 to 0.0 ps, hold -18.3 to +10.0 ps, 33 clock leaf drivers enlarged, 632 cells added and 384 resized, on r14's routed database before the route of the changed nets, which stopped on DRT-1231 | r15 | 6c47d9c |
 
 Runs and their records are in `runs/` (`runs/index.rst`). The cell count is
 well above the estimate because the requirements keep every queue's pointers,
@@ -76,22 +85,33 @@ estimates.
 
 ## Open items
 
-- Setup at SS, -69.3 ps on 755 endpoints (r14). Repair after global
-  routing works on the worst tenth of the endpoints and stalled at -44.4 ps on
-  a queue gate's enable, whose clock arrives one stage ahead of its flops;
-  after the detailed route setup lost 47 ps against global route. No repair
-  runs on the routed database yet: a scripted ECO stage (repair on extracted
-  parasitics, then an incremental detailed route) is the next step.
-- Hold, -17.1 ps at FF on 35 endpoints, worst from `scan_in[7]`, with no
-  repair after the detailed route.
-- Data slew, 252 pins over 320 ps at SS, worst 391 ps, for the same reason.
-- DRC and routing markers on the clock trunk, whose double width on every
-  layer broke the width and bend rules at its buffer pins. The trunk now keeps
-  double spacing on M6 and M7 at the default width (commit 863f6d7), which has
-  not yet been routed. Two M7 width markers away from the trunk are not yet
-  traced.
-- Clock slew at TT, 72.3 ps on 198 flop clock pins, behind leaf buffers of
-  up to 22 flops.
+- Setup at SS, -69.3 ps on 755 endpoints in the last sign-off (r14). The
+  post-route stage repairs it on the extracted routed design (r15: 0.0 ps,
+  by 343 resizes, 318 of them to another threshold voltage), but its route
+  has not completed.
+- Hold, -17.1 ps at FF on 35 endpoints (r14), worst from `scan_in[7]`; the
+  post-route stage's hold repair reached +10.0 ps before its route (r15).
+- Data slew, 252 pins over 320 ps at SS (r14). The stage's `repair_design`
+  inserted 79 buffers on 75 nets; before the route, the stage still counted
+  49 slew violations, and a report on the same database listed 113 pins over
+  the limit, 19 of them at the inputs of the new buffers (r15). Changed nets
+  there are timed on the old extracted wires or on estimates, so the count
+  after routing is what will decide; it was not reached.
+- The post-route stage's route of the changed nets read every pin again and
+  routed the whole die in its first two passes, about 95 minutes at 8
+  threads, and stopped twice on DRT-1231 (a pin without an access point) at
+  flops that the repair had not touched (r15). The stage now strips every
+  signal net and routes the repaired design whole from its guides, and the
+  flow's first route stops after one pass, since it only gives the wires that
+  the repair extracts. Neither has been run.
+- DRC and routing markers on the clock trunk in r14, whose double width on
+  every layer broke the width and bend rules at its buffer pins. The trunk now
+  has triple width (an odd multiple, which the deck allows) and double spacing
+  on M6 and M7 only, which has not been routed. Two M7 width markers away from
+  the trunk are not yet traced.
+- Clock slew at TT, 72.3 ps on 198 flop clock pins behind 18 gates (r14). The
+  post-route stage gives each leaf driver over 57 ps at TT a larger cell (33
+  in r15), not yet routed.
 - Clock insertion at SS, 440.0 ps against 350 ps, after six trees (r13). The
   registers at the north-east corner lie 480 um from the clock pin, the wire
   alone costs about 170 ps, and the first H-tree net and the two lowest
@@ -118,8 +138,8 @@ Other targets:
 | Target | What it does |
 | --- | --- |
 | `make bench` | the testbench on the RTL through `signoff` |
-| `make synth`, `make floorplan`, `make gpl`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages, in `build/flow` (detailed routing at `ROUTE_CORES`, 12 threads) |
-| `make signoff` | the flow to GDS from a clean checkout, then the whole `signoff run --record` and the project's own checks (outside CI); 5 hours 25 minutes from a clean checkout in r14, 2 hours 46 of them in the detailed route |
+| `make synth`, `make floorplan`, `make gpl`, `make place`, `make cts`, `make grt`, `make route`, `make postroute`, `make final` | the flow stages, in `build/flow` (detailed routing at `ROUTE_CORES`, 12 threads); `postroute` repairs the extracted routed design and routes the changed nets again |
+| `make signoff` | the flow to GDS from a clean checkout, then the whole `signoff run --record` and the project's own checks (outside CI); 5 hours 25 minutes from a clean checkout in r14, 2 hours 46 of them in the detailed route, before the post-route stage; with the first route cut to one pass, the repair and a second whole route, about 6 hours 40 minutes by r14's and r15's stage times (not yet run) |
 | `make check-clock-grt` | clock insertion and skew on the global route, ahead of the detailed route |
 | `make eco-rtl`, `make eco-test` | the coalescing-disable patch applied to a copy of the tree in `build/eco/src`, and its directed test on the frozen and patched RTL |
 | `make eco` | the ECO on the routed database: patched synthesis, comparison, patch in the kept room, route, GDS and slack (`ECO_ODB`) |

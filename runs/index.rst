@@ -173,12 +173,12 @@ views are estimates.
      -
      - :doc:`r15_post_route_repair`
    * - r15b
-     - clock tree from commit 3bc8b0f and 5c058ef on r14's placement (trunk rule), global route
+     - five clock tree trials on r14's placement; trial 5 (triple-width trunk) to global route
+     - -41.0
+     - -1,998
+     - -7.1
+     - 0
      -
-     -
-     -
-     -
-     -
-     -
+     - 93,196
      -
      - :doc:`r15_post_route_repair`

@@ -4,9 +4,10 @@ r15: repair after the detailed route, and the tree with the trunk's new rule
 Two things ran side by side. The post-route stage (``make postroute``,
 ``flow/post_route_*.tcl``) was written and run on r14's routed database
 (``5_3_fillcell.odb`` of r14, commit 14d2bab), in a work folder of its own,
-and the result was finished and signed off (r15a). The flow from the clock
-tree on was run again from commit 3bc8b0f on r14's placed database, whose
-stage inputs are unchanged, with the trunk's spacing-only rule (r15b).
+and the result was finished and signed off (r15a). The clock tree was built
+again on r14's placed database, whose stage inputs are unchanged, in five
+trials of the tree and the trunk's rule (r15b), the last of them routed
+globally.
 
 r15a: the post-route stage on r14
 ---------------------------------
@@ -138,3 +139,92 @@ route about 45 minutes, the repair about 30, the second route about
 
 The repair figures above stand on the extracted database with the changed
 nets estimated; they are not sign-off figures.
+
+r15b: the tree with the trunk's new rules
+-----------------------------------------
+
+The tree was built five times from r14's placed database. The first four were
+read only by the tree stage's own estimate (clock wires on M5); the fourth
+was stopped in global routing after its first ten extra passes, to leave the
+memory to r15a's route.
+
+.. list-table:: Balance targets at the tree stage, SS, wires estimated
+   :header-rows: 1
+
+   * - Trial (commit)
+     - Change against r14
+     - Last branch stage (ps)
+     - Gates (ps)
+     - Latest free leaf (ps)
+   * - r14 (14d2bab)
+     - double width and spacing on every layer for the trunk
+     - 338.1
+     - 383.5
+     - 382.9
+   * - 1 (e63effd)
+     - trunk at double spacing on M6 and M7 only (863f6d7); gates on more
+       than 8 flops placed as ICGx8DC, DC sizes in the balance, 55 ps limit
+       on gates and leaves
+     - 368.1
+     - 406.1
+     - stopped before
+   * - 2 (536343e)
+     - gates placed as ICGx4 again
+     - 358.3
+     - 411.6
+     - 434.2
+   * - 3 (3488ab8)
+     - free leaves back at 75 ps
+     - 358.3
+     - 411.6
+     - 434.2
+   * - 4 (3bc8b0f)
+     - gate balance as in r14; only the trunk rule differs
+     - 358.3
+     - 403.8
+     - 403.1
+   * - 5 (5c058ef)
+     - trunk at triple width and double spacing on M6 and M7
+     - 358.3
+     - 403.8
+     - 403.1
+
+Trials 2 and 3 read the same: the 55 ps limit on free leaves was not the
+cause of their late leaves, as commit 3488ab8 says. The cause is the
+whole-stage trial of ``flow/clock_balance.tcl``, which swaps every gate to one
+size at a time: with the ICGx8DC, whose clock input is 5.9 fF against 2.2 fF,
+every branch is loaded at once and the targets rise. Gate slew therefore
+moved to the post-route stage (r15a).
+
+The trunk's rule alone (trial 4) moved the last branch stage from 338.1 to
+358.3 ps. ``scripts/check_clock.tcl`` on trial 4's ``4_cts.odb`` read
+462.9 ps of insertion and 43.3 ps of skew at SS (r14: 419.6 and 43.3), with
+about 50 ps a trunk stage against r14's 37. The estimate puts every clock
+wire on M5, where r14's rule doubled the width and the new rules do not, and
+triple width on M6 and M7 (trial 5) reads the same there.
+
+Trial 5 was then routed globally (46 minutes at 8 threads, 10 extra passes
+for overflow as in r14) and measured with ``scripts/check_clock.tcl`` on its
+global-route parasitics. The triple-width trunk took 26.5 to 27 ps a stage,
+as r14's double width did (27 to 28), and the skew fell at both corners:
+
+.. list-table:: Clock at global route (``scripts/check_clock.tcl``)
+   :header-rows: 1
+
+   * - Tree
+     - SS insertion, skew (ps)
+     - FF insertion, skew (ps)
+   * - r14, double width on every layer
+     - 430.6, 64.3
+     - 303.6, 52.4
+   * - r15b trial 5, triple width on M6 and M7
+     - 431.9, 54.8
+     - 295.6, 37.1
+
+The latest sink is behind the gate ``u_cq_state.queue[40].u_gate_size`` (an
+ICGx3 on 13 flops, 60.8 ps of slew at SS); the first H-tree net again takes
+the longest stage, 79 ps, with 171 ps of slew at its loads. Setup after the
+flow's repair at global route read -41.0 ps (TNS -2.0 ns) and hold -7.1 ps,
+against -22.0 ps (TNS -0.8 ns) and -6.7 ps in r14; the bounded setup repair
+(the worst tenth of 2,077 failing endpoints) took 18.7 minutes. Trial 5 was
+not routed in detail, so the DRC of the triple-width trunk is not yet known.

@@ -112,7 +112,9 @@ estimates.
 - Clock slew at TT, 72.3 ps on 198 flop clock pins behind 18 gates (r14). The
   post-route stage gives each leaf driver over 57 ps at TT a larger cell (33
   in r15), not yet routed.
-- Clock insertion at SS, 440.0 ps against 350 ps, after six trees (r13). The
+- Clock insertion at SS, 440.0 ps against 350 ps, after six trees (r13); with
+  the triple-width trunk, 431.9 ps and 54.8 ps of skew at global route (r15,
+  r14: 430.6 and 64.3). The
   registers at the north-east corner lie 480 um from the clock pin, the wire
   alone costs about 170 ps, and the first H-tree net and the two lowest
   stages are where a next tree can gain (doc/plan.rst, Clock). Skew and the

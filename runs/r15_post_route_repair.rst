@@ -127,10 +127,17 @@ access point on every pin of every signal net, the three above included, so
 the stop cannot be foreseen from the pin-access step. Every one of the 96,513
 signal nets of that database carries its guides.
 
-Changed after r15 (commits after 6c47d9c, not yet run): the stage strips the
-wires of every signal net once the changed nets have their global route, and
-routes the whole repaired design from the guides with the bound of 20 passes,
-as the flow's own route did in r14 without a DRT-1231 stop. The flow's first
+Changed after r15 (commit bfe8e66): the stage strips the wires of every
+signal net once the changed nets have their global route, and routes the
+whole repaired design from the guides with the bound of 20 passes, as the
+flow's own route did in r14 without a DRT-1231 stop. That version ran once on
+r14's route: the repair read as above (632 cells added, 384 resized, 2,245
+nets changed, the wires of all 94,267 routed signal nets removed), and the
+route at 12 threads read every pin (about 11 minutes) and finished its first
+pass in 34.9 minutes with 34,008 markers and a peak of 39.0 GB, against
+47,809 markers in 37.4 minutes for r14's first pass. It was stopped in its
+second pass at the end of this work, so its end, and whether DRT-1231 stays
+away, are not known. The flow's first
 route now stops after its first pass (``DETAILED_ROUTE_END_ITERATION = 1``),
 since it only gives the wires that the repair extracts. From r14's stage
 times, ``make signoff`` would then take about 6 hours 40 minutes: the first

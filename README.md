@@ -29,14 +29,16 @@ router and DRC markers and the clock insertion at SS stay open, each in
 
 Since then the flow has a post-route stage (`make postroute`, run r15): it
 repairs clock leaf slew at TT, data slew, setup and hold on the extracted
-routed design and routes the changed nets again. On r14's routed database
+routed design and routes the design again. On r14's routed database
 the repair took setup from -69.3 to 0.0 ps and hold from -18.3 to +10.0 ps
 (the stage's own extraction, which read r14 exactly as sign-off did), but its
 route of the changed nets stopped twice on DRT-1231 at pins the repair had
 not touched, after 50 and 110 minutes, so no repaired database has been
-routed or signed off. The stage now routes the repaired design whole from its
-guides instead, which has not been run. The clock trunk's rule is now triple width and double spacing on M6 and
-M7 (r15), which has not been routed. The coalescing-disable ECO and the
+routed or signed off. The stage now routes the repaired design whole from
+its guides instead, which has not been run to its end. The clock trunk's rule
+is now triple width and double spacing on M6 and M7 (r15): at global route
+the trunk stages take 27 ps as before and the skew at SS fell from 64.3 to
+54.8 ps, but it has not been routed in detail. The coalescing-disable ECO and the
 hand-off views have their scripts (runs r10, r11); the views were built from
 r14, the ECO has been placed on the r14 placement but not routed or signed
 off, so release 1.0 is not cut.
@@ -103,7 +105,9 @@ estimates.
   flops that the repair had not touched (r15). The stage now strips every
   signal net and routes the repaired design whole from its guides, and the
   flow's first route stops after one pass, since it only gives the wires that
-  the repair extracts. Neither has been run.
+  the repair extracts. The whole route after repair ran its first pass on
+  r14's route (34.9 minutes, 34,008 markers, against 47,809 in r14's first
+  pass) and was stopped in its second; it has not been run to its end.
 - DRC and routing markers on the clock trunk in r14, whose double width on
   every layer broke the width and bend rules at its buffer pins. The trunk now
   has triple width (an odd multiple, which the deck allows) and double spacing

@@ -68,6 +68,16 @@ puts "post_route: $upsized of [llength $leaf_names] clock leaf drivers given a l
 
 # The resizer times unchanged nets on the extracted parasitics and nets that
 # it changes on their global route.
+#
+# Every signal net is routed again after the repair, so slack and slew move a
+# little either way ('signoff help closing' reports slack within 7 ps after a
+# route of a block whose wires were all destroyed). The repair therefore aims
+# 10 ps above zero setup slack (hold keeps the flow's 10 ps) and 10% under
+# the slew and capacitance limits. r15a, repaired to exactly 0 ps, had no
+# such room.
+set ::env(SETUP_SLACK_MARGIN) 10
+set ::env(SLEW_MARGIN) 10
+set ::env(CAP_MARGIN) 10
 repair_design_helper
 set ::env(TNS_END_PERCENT) 100
 repair_timing_helper -setup -skip_last_gasp

@@ -8,7 +8,7 @@ SIGNOFF_BUILD ?= build/signoff-runs
 SIGNOFF_FLAGS ?= --record
 PYTHON ?= python3
 
-.PHONY: all bench mutants coverage early ci signoff signoff-only model-test help
+.PHONY: all bench mutants coverage early ci signoff signoff-only eco-signoff model-test help
 
 all: place
 
@@ -36,12 +36,26 @@ early: gpl
 # the whole sign-off on the routed design, then the project's own checks; a
 # fresh checkout builds everything from synthesis to GDS first
 signoff: final
-	$(MAKE) signoff-only
+	status=0; \
+	$(MAKE) signoff-only || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
 
 signoff-only:
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks RESET_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	exit $$status
+
+# the coalescing-disable ECO on the routed database, its own sign-off and the
+# project's checks that read the layout (the floorplan is the frozen one's)
+ECO_SIGNOFF_CONFIG = signoff/nqe_eco.toml
+eco-signoff: eco
+	status=0; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k check-vt check-clock check-scan check-reset CHECK_RESULTS=$(ECO_RESULTS) \
+		CHECK_SPEF_slow=$(ECO_RESULTS)/6_final_ss.spef CHECK_SPEF_fast=$(ECO_RESULTS)/6_final_ff.spef \
+		RESET_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	exit $$status
 
 model-test:

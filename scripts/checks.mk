@@ -9,12 +9,16 @@ check-utilization:
 check-vt:
 	ODB=$(CHECK_RESULTS)/6_final.odb $(CHECK_OPENROAD) scripts/check_vt.tcl
 
+# the flow extracts one SPEF; the ECO writes one for each corner
+CHECK_SPEF_slow ?= $(CHECK_RESULTS)/6_final.spef
+CHECK_SPEF_fast ?= $(CHECK_RESULTS)/6_final.spef
+
 check-clock:
 	status=0; \
-	for corner in slow fast; do \
-		CORNER=$$corner ODB=$(CHECK_RESULTS)/6_final.odb SPEF=$(CHECK_RESULTS)/6_final.spef \
-			$(CHECK_OPENROAD) scripts/check_clock.tcl || status=1; \
-	done; \
+	CORNER=slow ODB=$(CHECK_RESULTS)/6_final.odb SPEF=$(CHECK_SPEF_slow) \
+		$(CHECK_OPENROAD) scripts/check_clock.tcl || status=1; \
+	CORNER=fast ODB=$(CHECK_RESULTS)/6_final.odb SPEF=$(CHECK_SPEF_fast) \
+		$(CHECK_OPENROAD) scripts/check_clock.tcl || status=1; \
 	exit $$status
 
 # the same measure on the global route, ahead of detailed routing

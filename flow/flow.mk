@@ -23,7 +23,7 @@ STAGE_INPUTS_cts = flow/config_backend.mk flow/pre_cts.tcl flow/clock_tree.tcl f
 STAGE_INPUTS_grt = flow/config_route.mk flow/pre_grt.tcl flow/post_grt.tcl
 STAGE_INPUTS_route = flow/config_route.mk
 STAGE_INPUTS_postroute = flow/post_route_common.tcl flow/post_route_extract.tcl flow/post_route_clock.tcl \
-	flow/post_route_repair.tcl flow/post_route_droute.tcl constraints/nqe_func.sdc flow/config_route.mk
+	flow/post_route_repair.tcl flow/post_route_droute.tcl constraints/nqe_func.sdc flow/config_route.mk flow/flow.mk
 STAGE_INPUTS_final = flow/layer_rc.tcl
 
 .PHONY: synth floorplan gpl place cts grt route postroute final check-floorplan test-check-floorplan flow-picture FORCE
@@ -88,8 +88,9 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/grt.done
 postroute: $(FLOW_STAMPS)/postroute.done
 POST_ROUTE_RUN = $(ORFS) run
 POST_ROUTE_LOGS = $(FLOW_BUILD)/logs/asap7/nqe/base
-# sign-off's clock slew limit at TT (60 ps), less a margin
-POST_ROUTE_CLOCK_SLEW = 57
+# sign-off's clock slew limit at TT (60 ps), less a margin: with 3 ps, the
+# route after repair left 50 pins over 57 ps and a worst of 60.6 ps (r16)
+POST_ROUTE_CLOCK_SLEW = 52
 # the clock slew is read at TT alone
 POST_ROUTE_TT = CORNERS=typ 'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' POST_ROUTE_CLOCK_SLEW=$(POST_ROUTE_CLOCK_SLEW)
 $(FLOW_STAMPS)/postroute.done: $(FLOW_STAMPS)/postroute.hash $(FLOW_STAMPS)/route.done

@@ -6,6 +6,14 @@
 source $::env(FLOW_DIR)/post_route_common.tcl
 
 post_route_load 5_3_fillcell.odb
+# Every net first gets the estimate from its global route, and the extracted
+# SPEF is then read over it, so that unchanged nets are timed on their routed
+# wires and nets that the repair changes on their incremental global route.
+# Without an estimate the resizer timed the nets it changed on wire load
+# models, that is without their wires (EST-0027): r16's repair ended at
+# +9.9 ps of setup, and the same design read -82.3 ps once routed and
+# extracted, worst through reset buffers and a hold buffer at an input.
+estimate_parasitics -global_routing
 read_spef $::env(POST_ROUTE_SPEF)
 post_route_figures "before repair"
 

@@ -357,13 +357,16 @@ proc eco::sources {netlist} {
 }
 
 # The clock source of a flop: the clock gate or port that its clock net leads
-# back to through buffers and inverters.
+# back to through buffers and inverters. The tree clones a gate whose flops lie
+# far apart (flow/clock_tree.tcl names the copies NAME_clone_N); each copy has
+# the gate's inputs, so it counts as the gate itself.
 proc eco::clock_source {netlist sources net} {
     set gates [dict get $netlist gates]
     set inverted 0
     for {set step 0} {$step < 64} {incr step} {
         if {[dict exists $sources $net]} {
-            return "[dict get $sources $net]:$inverted"
+            regsub {_clone_[0-9]+$} [dict get $sources $net] "" source
+            return "$source:$inverted"
         }
         if {![dict exists $gates $net]} {
             return none

@@ -45,12 +45,23 @@ eco: eco-synth
 	grep -h "^eco: cells\|^eco: slack" $(ECO_LOGS)/3_*.log; \
 	exit $$status
 
-# patch, placement in the kept room and global route
+# Patch, placement in the kept room and global route. A patch whose check on
+# fresh patterns finds endpoints still wrong exits with status 3; they go to
+# 1_patch_copy.txt, and the patch runs again from the routed database with
+# their cones copied.
 $(ECO_RESULTS)/1_patch.odb: $(ECO_FLOW)/stamps/synth.done $(ECO_ODB) flow/eco/netlist.tcl flow/eco/compare.tcl flow/eco/patch.tcl
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	$(ECO_ENV) ECO_LIBS='$(eco_libs_ss)' $(ECO_OPENROAD) flow/eco/patch.tcl > $(ECO_LOGS)/1_patch.log 2>&1 \
-		|| { tail -20 $(ECO_LOGS)/1_patch.log; exit 1; }
-	grep "^eco:" $(ECO_LOGS)/1_patch.log
+	rm -f $(ECO_RESULTS)/1_patch_copy.txt
+	@for attempt in 1 2 3; do \
+		log=$(ECO_LOGS)/1_patch_$$attempt.log; \
+		$(ECO_ENV) ECO_LIBS='$(eco_libs_ss)' $(ECO_OPENROAD) flow/eco/patch.tcl > $$log 2>&1; \
+		status=$$?; \
+		grep "^eco:" $$log; \
+		if [ $$status -ne 3 ]; then break; fi; \
+		cat $(ECO_RESULTS)/1_patch_differs.txt >> $(ECO_RESULTS)/1_patch_copy.txt; \
+	done; \
+	if [ $$status -ne 0 ]; then tail -20 $$log; exit 1; fi; \
+	cp $$log $(ECO_LOGS)/1_patch.log
 
 # Detailed route, fill and supplies. A route that stops on DRT-1231 exits
 # with status 3; the pins that its log names go to 2_route_pins.txt, and the

@@ -73,12 +73,25 @@ puts "eco: [llength $changed] endpoints differ, [llength $added] flops added, [l
 lap "comparison"
 set substitutions [eco::rectify $old $new $pairs $changed 3600]
 lap "substitution search"
+# Endpoints that an earlier attempt's check found wrong after a substitution
+# (flow/eco.mk lists them in 1_patch_copy.txt) get a copy of their cone.
+set forced {}
+if {[file exists $results/1_patch_copy.txt]} {
+    set file [open $results/1_patch_copy.txt]
+    foreach line [split [string trim [read $file]] \n] {
+        if {[llength $line]} {
+            dict set forced $line 1
+        }
+    }
+    close $file
+    puts "eco: [dict size $forced] endpoints copied whole after an earlier check"
+}
 set report [open $results/1_patch_endpoints.txt w]
 set remaining {}
 foreach change $changed {
     lassign $change kind name pin net
     set id [list $kind [expr {$kind eq "flop" ? [dict get $pairs $name] : $name}] $pin]
-    if {[dict exists $::eco::mended $id]} {
+    if {[dict exists $::eco::mended $id] && ![dict exists $forced [list $kind $name $pin]]} {
         puts $report "$change mended"
     } else {
         puts $report "$change copied"
@@ -551,10 +564,21 @@ set patched [eco::read_database $block]
 set ::eco::anchors {}
 lassign [eco::changes $patched $new $verify_pairs [eco::sources $patched] $new_sources] left extra missing
 if {[llength $left] || [llength $extra] || [llength $missing]} {
-    foreach change [lrange $left 0 19] {
+    # The substitution search and this check each draw their own random
+    # patterns, so a substitution can pass the first and fail here (r16: two
+    # coalescer count bits). Such endpoints are listed, and flow/eco.mk runs
+    # the patch again with their cones copied (exit status 3).
+    set file [open $results/1_patch_differs.txt w]
+    foreach change $left {
         puts "eco: differs at $change"
+        puts $file [lrange $change 0 2]
     }
-    error "eco: the patched database still differs from the patched netlist at [llength $left] endpoints"
+    close $file
+    puts "eco: the patched database still differs from the patched netlist at [llength $left] endpoints"
+    if {[llength $left] && ![llength $extra] && ![llength $missing]} {
+        exit 3
+    }
+    error "eco: [llength $extra] flops only in the database, [llength $missing] only in the netlist"
 }
 puts "eco: the patched database matches the patched netlist at every endpoint"
 lap "check"

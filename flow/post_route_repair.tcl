@@ -1,23 +1,35 @@
 # Repair on the extracted parasitics of the routed design: clock leaf slew at
 # TT, then data slew and capacitance, setup and hold. Only new and resized
-# cells move, and the changed nets get an incremental global route. Then every
+# cells move, and the changed nets get an incremental global route. Every
 # signal net loses its wires, and post_route_droute.tcl routes the whole
 # design again from the global route's guides, which every net keeps.
 source $::env(FLOW_DIR)/post_route_common.tcl
 
 post_route_load 5_3_fillcell.odb
-# Every net first gets the estimate from its global route, and the extracted
-# SPEF is then read over it, so that unchanged nets are timed on their routed
-# wires and nets that the repair changes on their incremental global route.
-# Without an estimate the resizer timed the nets it changed on wire load
-# models, that is without their wires (EST-0027): r16's repair ended at
-# +9.9 ps of setup, and the same design read -82.3 ps once routed and
-# extracted, worst through reset buffers and a hold buffer at an input.
-estimate_parasitics -global_routing
-read_spef $::env(POST_ROUTE_SPEF)
-post_route_figures "before repair"
-
 set block [ord::get_db_block]
+
+# Every signal net loses its wires first (the design is routed again whole
+# afterwards, see below), the extracted SPEF is read, and the resizer is told
+# to estimate the nets it changes from their placement. Unchanged nets keep
+# the SPEF's parasitics. Left without a source, the resizer timed the nets it
+# changed on wire load models, that is without their wires (EST-0027): r16's
+# repair ended at +9.9 ps of setup, and the same design read -82.3 ps once
+# routed and extracted, worst through reset buffers and a hold buffer at an
+# input. The global-route source failed on nets whose guides reach only some
+# of their pins (RSZ-0074), and any estimate made while the wires were still
+# there was refused (EST-0104, inconsistent parasitics state).
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr stripped
+  }
+}
+read_spef $::env(POST_ROUTE_SPEF)
+est::set_parasitics_src placement
+post_route_figures "before repair"
 
 # Each net's pins, with the master and place of their cells, before repair.
 proc net_signatures {} {
@@ -75,7 +87,7 @@ foreach name $leaf_names {
 puts "post_route: $upsized of [llength $leaf_names] clock leaf drivers given a larger cell"
 
 # The resizer times unchanged nets on the extracted parasitics and nets that
-# it changes on their global route.
+# it changes on their placement estimate (see above).
 #
 # Every signal net is routed again after the repair, so slack and slew move a
 # little either way ('signoff help closing' reports slack within 7 ps after a
@@ -149,20 +161,11 @@ dict for {name pins} $after {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route.rpt
 
-# Then every signal net loses its wires. Routing only the changed nets on the
-# routed design cost as much as a whole route (every pin read again, the
-# whole die in the first two passes) and stopped twice on DRT-1231 at flops
-# the repair had not touched (r15); the flow's whole route from the guides
-# met no such stop (r14).
-set stripped 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr stripped
-  }
-}
+# Every signal net lost its wires before the repair. Routing only the
+# changed nets on the routed design cost as much as a whole route (every pin
+# read again, the whole die in the first two passes) and stopped twice on
+# DRT-1231 at flops the repair had not touched (r15); the flow's whole route
+# from the guides met no such stop (r14, r16).
 puts "post_route: $changed nets changed; wires of all $stripped routed signal nets removed"
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_1_repair.odb

@@ -182,3 +182,23 @@ views are estimates.
      - 93,196
      -
      - :doc:`r15_post_route_repair`
+   * - r16
+     - r15b's tree routed, post-route repair and whole route, signed off (FAIL)
+     - -82.3
+     - -10,150
+     - +0.4
+     - 0
+     - 1
+     - 93,752
+     -
+     - :doc:`r16_whole_route_after_repair`
+   * - r17
+     - the trunk's rule on the H-tree's first three levels, to global route (not adopted)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+     - :doc:`r16_whole_route_after_repair`

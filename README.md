@@ -12,36 +12,29 @@ flat ASAP7 block, `nqe`, at 900 MHz with 21 fakeram macros.
 
 ![Routed layout](doc/nqe_layout.png)
 
-The picture is the routed database of run r14 without fill, taps and decaps
+The picture is the routed database of run r16 without fill, taps and decaps
 (macros grey, flops dark green, other cells light green, clock gates orange,
 channel blockages yellow), drawn by `scripts/layout_picture.tcl` with
 `PICTURE_ODB` set to `5_route.odb`, whose cells are those of `6_final.odb`.
 
 **Status: not signed off.** The last whole sign-off ran on the database of
-run r14, built by `make signoff` from a clean checkout with tree E. Against
-the first pass (r08), setup at SS went from -304.0 to -69.3 ps, hold at FF
-from -133.3 to -17.1 ps, data slew from 524 to 391 ps, clock slew at TT from
-308 to 72.3 ps, clock insertion at SS from 565.6 to 440.0 ps and skew from
-202.1 to 74.1 ps, and the static drop from 2.74% to 1.90%, which passes. The
-verdict was SIGNOFF FAIL: setup, hold, data and clock slew, the clock trunk's
-router and DRC markers and the clock insertion at SS stay open, each in
-`signoff/pending` and below.
-
-Since then the flow has a post-route stage (`make postroute`, run r15): it
-repairs clock leaf slew at TT, data slew, setup and hold on the extracted
-routed design and routes the design again. On r14's routed database
-the repair took setup from -69.3 to 0.0 ps and hold from -18.3 to +10.0 ps
-(the stage's own extraction, which read r14 exactly as sign-off did), but its
-route of the changed nets stopped twice on DRT-1231 at pins the repair had
-not touched, after 50 and 110 minutes, so no repaired database has been
-routed or signed off. The stage now routes the repaired design whole from
-its guides instead, which has not been run to its end. The clock trunk's rule
-is now triple width and double spacing on M6 and M7 (r15): at global route
-the trunk stages take 27 ps as before and the skew at SS fell from 64.3 to
-54.8 ps, but it has not been routed in detail. The coalescing-disable ECO and the
-hand-off views have their scripts (runs r10, r11); the views were built from
-r14, the ECO has been placed on the r14 placement but not routed or signed
-off, so release 1.0 is not cut.
+run r16: the flow with the triple-width clock trunk, the post-route stage
+(`make postroute`: repair on the extracted first route, then the whole
+design routed again) and the final stage, in a clone at commit 3eb005b. The
+verdict was SIGNOFF FAIL, with 22 checks passed. The trunk and the whole
+route are now clean (no router marker, where r14 had 24), DRC is down to one
+via-spacing marker (27 in r14), hold passes at every corner (-17.1 ps at FF
+in r14), and clock slew at TT is 60.634 ps on 6 pins (72.3 ps on 198). Setup
+at SS is -82.3 ps on 518 endpoints (-69.3 ps on 755 in r14), and 120 pins
+break the data slew limit: the post-route repair timed the nets it changed
+without their wires (the resizer had no estimate source, EST-0027), so
+repair buffers on the reset fan-out to the clock gates turned out weak once
+routed. The stage now strips the wires first and estimates changed nets
+from their placement (commit e01f244); that version has not yet run to its
+end. Clock insertion at SS stays at 436.4 ps against 350 ps (own check), a
+listed miss. The coalescing-disable ECO and the hand-off views have their
+scripts (runs r10, r11); the views were built from r14, and the ECO has not
+been routed or signed off, so release 1.0 is not cut.
 
 **RTL freeze.** The RTL is frozen at commit eddfd6a (the content of `rtl/`
 since then). The die outline at freeze is 320.976 x 161.730 um (51,911 um2,
@@ -52,31 +45,33 @@ set in `eco/` and is not part of the frozen RTL.
 
 ## Targets
 
-Figures of r14 come from the flow at commit 14d2bab, run from a clean
-checkout with `make signoff`.
+Figures of r16 come from the flow at commit 3eb005b in a clone, its
+synthesis to placement from r14 (commit 14d2bab, run from a clean checkout
+with `make signoff`) and its tree and global route from r15b; the record
+says which stages ran where.
 
 | Target | Limit | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| core clock at SS, 5% OCV, 33 ps setup uncertainty | 1.111 ns, WNS >= 0 | -69.3 ps in func at SS (755 endpoints, TNS -15.3 ns); -27.1 ps at 38 back-end outputs; -22.0 ps at global route | r14 | 14d2bab |
-| hold | WNS >= 0 | -17.1 ps at FF (35 endpoints), -12.1 ps at TT, -2.6 ps at SS, worst at a `scan_in` port | r14 | 14d2bab |
-| data slew | 320 ps | 391 ps, 252 pins over at SS | r14 | 14d2bab |
-| clock insertion, skew (own check, extracted) | 350 ps, 80 ps at SS and FF | 440.0 ps and 74.1 ps at SS, 315.5 ps and 60.0 ps at FF | r14, r13 | 14d2bab |
-| static IR drop | 2.5% per rail | 1.90% VDD, 1.85% VSS (estimate, fakeram power) | r14, r12 | 14d2bab |
-| routing, DRC, LVS | no marker | router: 26 markers, all at the clock trunk buffers; DRC: 27 markers in 7 width and bend rules; LVS passes | r14 | 14d2bab |
-| cycles per command, workload | at most 3 | 2.82 | r14 | 14d2bab |
-| doorbell to entry read | at most 8 cycles | 7 | r14 | 14d2bab |
-| back-end completion to completion write | at most 9 cycles | 8 | r14 | 14d2bab |
+| core clock at SS, 5% OCV, 33 ps setup uncertainty | 1.111 ns, WNS >= 0 | -82.3 ps in func at SS (518 endpoints, 10.15 ns in all); -45.6 ps at 8 outputs; r14: -69.3 ps on 755 | r16 | 3eb005b |
+| hold | WNS >= 0 | +0.4 ps, passes at SS, TT and FF in both modes; r14: -17.1 ps at FF | r16 | 3eb005b |
+| data slew | 320 ps | 649 ps, 120 pins over at SS, and 3 pins over the capacitance limit (27.9 fF against 23.04), at repair buffers; r14: 391 ps on 252 | r16 | 3eb005b |
+| clock insertion, skew (own check, extracted) | 350 ps, 80 ps at SS and FF | 436.4 ps and 70.0 ps at SS, 303.4 ps and 41.7 ps at FF | r16, r13 | 3eb005b |
+| static IR drop | 2.5% per rail | 1.90% VDD, 1.85% VSS (estimate, fakeram power); passes again in r16 | r14, r12, r16 | 14d2bab |
+| routing, DRC, LVS | no marker | router: 0 markers; DRC: 1 marker (V1.S.2, corner spacing of two V1 cuts); LVS passes | r16 | 3eb005b |
+| cycles per command, workload | at most 3 | 2.82 | r16 | 3eb005b |
+| doorbell to entry read | at most 8 cycles | 7 | r16 | 3eb005b |
+| back-end completion to completion write | at most 9 cycles | 8 | r16 | 3eb005b |
 | utilization of cells and macros over the core | 54% at RTL freeze | 54.4% at the floorplan with taps | r14 | 14d2bab |
 | die outline | about twice as wide as tall, at most 51,912 um2 | 320.976 x 161.730 um (51,911 um2) | r05, r14 | 14d2bab |
 | cells | about 50,000 (estimate) | 89,715 after synthesis, 92,086 routed in r08, at QUEUE_PAIRS = 44 | r08, r01 | 0b6c23f |
-| scan | 16 balanced chains | 16 chains of 982 or 983 flops, restitched by clock leaf after the tree; shift through every chain passes on 6_final.v | r14 | 14d2bab |
-| SLVT share of cells | at most 28% | 1.2% (1,073 of 93,025) | r14 | 14d2bab |
-| four-state reset check | no control output unknown | pass on 6_final.v | r14 | 14d2bab |
-| clock slew at the flops | 60 ps at TT | 72.3 ps, 198 of 15,720 pins over; port register skew passes | r14 | 14d2bab |
-| power, workload at 900 MHz | not specified | 100.65 mW (estimate, fakeram views) | r14 | 14d2bab |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | pass; survivors listed in r06 | r14 | 14d2bab |
+| scan | 16 balanced chains | 16 chains of 982 or 983 flops, restitched by clock leaf after the tree; shift through every chain passes on 6_final.v | r16 | 3eb005b |
+| SLVT share of cells | at most 28% | 1.9% of 93,752 | r16 | 3eb005b |
+| four-state reset check | no control output unknown | pass on 6_final.v | r16 | 3eb005b |
+| clock slew at the flops | 60 ps at TT | 60.634 ps, 6 of 15,720 pins over; port register skew passes; r14: 72.3 ps on 198 | r16 | 3eb005b |
+| power, workload at 900 MHz | not specified | 100.83 mW (estimate, fakeram views) | r16 | 3eb005b |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | pass; survivors listed in r06 | r16 | 3eb005b |
 | ECO instances changed | below 2% | 0.57% (505 added, 14 removed) on the placed database of r14, not routed | r11 | 5c952e5 |
-| repair after the detailed route | not specified | setup -69.3 to 0.0 ps, hold -18.3 to +10.0 ps, 33 clock leaf drivers enlarged, 632 cells added and 384 resized, on r14's routed database before the route of the changed nets, which stopped on DRT-1231 | r15 | 6c47d9c |
+| repair after the detailed route | not specified | on r16's first route: setup -67.6 ps to +9.9 ps and hold -18.9 to +10.0 ps as the repair timed it, 556 cells added and 662 resized; after the whole route -82.3 ps, since changed nets were timed without their wires | r16 | 3eb005b |
 
 Runs and their records are in `runs/` (`runs/index.rst`). The cell count is
 well above the estimate because the requirements keep every queue's pointers,
@@ -87,46 +82,42 @@ estimates.
 
 ## Open items
 
-- Setup at SS, -69.3 ps on 755 endpoints in the last sign-off (r14). The
-  post-route stage repairs it on the extracted routed design (r15: 0.0 ps,
-  by 343 resizes, 318 of them to another threshold voltage), but its route
-  has not completed.
-- Hold, -17.1 ps at FF on 35 endpoints (r14), worst from `scan_in[7]`; the
-  post-route stage's hold repair reached +10.0 ps before its route (r15).
-- Data slew, 252 pins over 320 ps at SS (r14). The stage's `repair_design`
-  inserted 79 buffers on 75 nets; before the route, the stage still counted
-  49 slew violations, and a report on the same database listed 113 pins over
-  the limit, 19 of them at the inputs of the new buffers (r15). Changed nets
-  there are timed on the old extracted wires or on estimates, so the count
-  after routing is what will decide; it was not reached.
-- The post-route stage's route of the changed nets read every pin again and
-  routed the whole die in its first two passes, about 95 minutes at 8
-  threads, and stopped twice on DRT-1231 (a pin without an access point) at
-  flops that the repair had not touched (r15). The stage now strips every
-  signal net and routes the repaired design whole from its guides, and the
-  flow's first route stops after one pass, since it only gives the wires that
-  the repair extracts. The whole route after repair ran its first pass on
-  r14's route (34.9 minutes, 34,008 markers, against 47,809 in r14's first
-  pass) and was stopped in its second; it has not been run to its end.
-- DRC and routing markers on the clock trunk in r14, whose double width on
-  every layer broke the width and bend rules at its buffer pins. The trunk now
-  has triple width (an odd multiple, which the deck allows) and double spacing
-  on M6 and M7 only, which has not been routed. Two M7 width markers away from
-  the trunk are not yet traced.
-- Clock slew at TT, 72.3 ps on 198 flop clock pins behind 18 gates (r14). The
-  post-route stage gives each leaf driver over 57 ps at TT a larger cell (33
-  in r15), not yet routed.
-- Clock insertion at SS, 440.0 ps against 350 ps, after six trees (r13); with
-  the triple-width trunk, 431.9 ps and 54.8 ps of skew at global route (r15,
-  r14: 430.6 and 64.3). The
-  registers at the north-east corner lie 480 um from the clock pin, the wire
-  alone costs about 170 ps, and the first H-tree net and the two lowest
-  stages are where a next tree can gain (doc/plan.rst, Clock). Skew and the
-  FF insertion pass.
-- The coalescing-disable ECO: its patch is placed on the r14 placement
-  (0.57% of instances), but its route, GDS and `signoff run
-  signoff/nqe_eco.toml` have not run, and `make signoff` does not yet run it.
-  Release 1.0 is not tagged, since neither configuration is signed off.
+- Setup at SS, -82.3 ps on 518 endpoints, and -45.6 ps at 8 outputs (r16).
+  The worst paths run from the reset synchronizer through weak repair
+  buffers (BUFx2 and an HB1xp67 of 198 ps) to clock-gate enables, and from
+  `be_cmd_credit[4]` through a hold buffer of 160 ps. The post-route repair
+  had read +9.9 ps: it timed the nets it changed on wire load models, that
+  is without wires (EST-0027). It now strips the wires first, reads the SPEF
+  and estimates changed nets from their placement (commit e01f244); on r16's
+  first route `repair_design` then found the same 132 slew violations and
+  left 16. That version has not yet run to its end.
+- Data slew, 120 pins over 320 ps at SS, and capacitance, 3 pins over, at the
+  same repair buffers (r16).
+- DRC, one V1.S.2 marker at (297.00, 49.58) on r16's route; the clock trunk,
+  now triple width on M6 and M7, routed clean, as did the whole design (no
+  router marker).
+- Clock slew at TT, 60.634 ps on 6 flop clock pins (r16). The post-route
+  stage now enlarges leaf drivers over 52 ps at TT, not 57.
+- Clock insertion at SS, 436.4 ps against 350 ps (r16), after six trees
+  (r13). The trunk's rule on the H-tree's first three levels cut the root's
+  net from 77.6 to 43.1 ps at global route, but the latest sink stayed at
+  431.0 ps and the skew rose to 110.8 ps, because the stage balance sizes on
+  the M5 estimate (r17). The registers at the north-east corner lie 480 um
+  from the clock pin, and the wire alone costs about 170 ps. Skew and the FF
+  insertion pass.
+- The coalescing-disable ECO: its patch is placed on r16's routed database
+  (the comparison now counts a gate's clones from the tree as the gate, and
+  an endpoint that the check on fresh patterns finds wrong gets its cone
+  copied in a second attempt), but its route, GDS and `signoff run
+  signoff/nqe_eco.toml` have not completed. `make signoff` now runs the ECO
+  and its sign-off after the frozen design (`eco-signoff`). Release 1.0 is
+  not tagged, since neither configuration is signed off.
+- `make signoff` from a clean checkout is estimated at about 6 hours from
+  r14's and r16's stage times (synthesis to global route about 1 hour 30
+  minutes in r14,
+  first route 54 minutes, post-route stage 1 hour 58 minutes, final 10
+  minutes, sign-off 61 minutes), before the ECO; it has not been run whole
+  with the post-route stage.
 
 ## Building and testing
 
@@ -145,7 +136,7 @@ Other targets:
 | --- | --- |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make synth`, `make floorplan`, `make gpl`, `make place`, `make cts`, `make grt`, `make route`, `make postroute`, `make final` | the flow stages, in `build/flow` (detailed routing at `ROUTE_CORES`, 12 threads); `postroute` repairs the extracted routed design and routes the changed nets again |
-| `make signoff` | the flow to GDS from a clean checkout, then the whole `signoff run --record` and the project's own checks (outside CI); 5 hours 25 minutes from a clean checkout in r14, 2 hours 46 of them in the detailed route, before the post-route stage; with the first route cut to one pass, the repair and a second whole route, about 6 hours 40 minutes by r14's and r15's stage times (not yet run) |
+| `make signoff` | the flow to GDS from a clean checkout, then the whole `signoff run --record` and the project's own checks (outside CI); 5 hours 25 minutes from a clean checkout in r14, 2 hours 46 of them in the detailed route, before the post-route stage; with the post-route stage about 6 hours by r14's and r16's stage times (not yet run whole), and `eco-signoff` after it |
 | `make check-clock-grt` | clock insertion and skew on the global route, ahead of the detailed route |
 | `make eco-rtl`, `make eco-test` | the coalescing-disable patch applied to a copy of the tree in `build/eco/src`, and its directed test on the frozen and patched RTL |
 | `make eco` | the ECO on the routed database: patched synthesis, comparison, patch in the kept room, route, GDS and slack (`ECO_ODB`) |

@@ -1,8 +1,8 @@
 # Repair on the extracted parasitics of the routed design: clock leaf slew at
 # TT, then data slew and capacitance, setup and hold. Only new and resized
-# cells move, and the changed nets get an incremental global route. Every
-# signal net loses its wires, and post_route_droute.tcl routes the whole
-# design again from the global route's guides, which every net keeps.
+# cells move. Every signal net loses its wires, the repaired design is
+# routed globally, and post_route_droute.tcl routes the whole design again
+# from those guides.
 source $::env(FLOW_DIR)/post_route_common.tcl
 
 post_route_load 5_3_fillcell.odb
@@ -57,8 +57,6 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
-global_route -start_incremental
 
 # Leaf drivers listed by post_route_clock.tcl for clock slew at TT get a
 # larger cell: a gate the ICGx8DC, whose output slew into 46 fF is half that
@@ -148,7 +146,7 @@ foreach name [dict keys $cells_before] {
 }
 puts "post_route: cells $added added, $removed removed, $resized resized, $moved moved"
 
-# Nets whose pins changed or moved get a global route of their own.
+# Nets whose pins changed or moved, for the records.
 set after [net_signatures]
 set changed 0
 dict for {name pins} $after {
@@ -159,7 +157,16 @@ dict for {name pins} $after {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route.rpt
+# A whole global route of the repaired design, with the flow's settings,
+# gives every net its guides. An incremental global route during the repair
+# failed in setup repair once the wires were gone (GRT-0703, no segment
+# connects to the pin position; r18), and every net is routed again in
+# detail anyway.
+source $::env(FASTROUTE_TCL)
+source $::env(FLOW_DIR)/pre_grt.tcl
+pin_access
+set grt_args [expr {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS) : "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose"}]
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route.rpt {*}$grt_args
 
 # Every signal net lost its wires before the repair. Routing only the
 # changed nets on the routed design cost as much as a whole route (every pin

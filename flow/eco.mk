@@ -83,7 +83,7 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def &
 
 # GDS by the flow's own merge step, from a variant of the ECO work folder
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
-	@mkdir -p $(ECO_FLOW)/results/asap7/nqe/eco
+	@mkdir -p $(ECO_FLOW)/results/asap7/nqe/eco $(ECO_FLOW)/logs/asap7/nqe/eco
 	cp $< $(ECO_FLOW)/results/asap7/nqe/eco/6_final.def
 	$(ORFS_MAKE) NUM_CORES=$(ECO_THREADS) WORK_HOME=$(abspath $(ECO_FLOW)) FLOW_VARIANT=eco do-gds
 	cp $(ECO_FLOW)/results/asap7/nqe/eco/6_final.gds $@

@@ -202,3 +202,13 @@ views are estimates.
      -
      -
      - :doc:`r16_whole_route_after_repair`
+   * - r19
+     - coalescing-disable ECO on r16's routed database, to GDS
+     - -1,010.2
+     - -678,144
+     - -9.8 at SS
+     -
+     -
+     - 93,773
+     -
+     - :doc:`r19_eco_on_r16`

@@ -32,9 +32,10 @@ repair buffers on the reset fan-out to the clock gates turned out weak once
 routed. The stage now strips the wires first and estimates changed nets
 from their placement (commit e01f244); that version has not yet run to its
 end. Clock insertion at SS stays at 436.4 ps against 350 ps (own check), a
-listed miss. The coalescing-disable ECO and the hand-off views have their
-scripts (runs r10, r11); the views were built from r14, and the ECO has not
-been routed or signed off, so release 1.0 is not cut.
+listed miss. The coalescing-disable ECO ran to its GDS on r16 (run r19,
+0.55% of instances changed, no router marker), but its setup at SS is
+-1,010.2 ps, since its substitutions ignore arrival times; the hand-off views
+were built from r14 (run r11). Release 1.0 is not cut.
 
 **RTL freeze.** The RTL is frozen at commit eddfd6a (the content of `rtl/`
 since then). The die outline at freeze is 320.976 x 161.730 um (51,911 um2,
@@ -70,7 +71,7 @@ says which stages ran where.
 | clock slew at the flops | 60 ps at TT | 60.634 ps, 6 of 15,720 pins over; port register skew passes; r14: 72.3 ps on 198 | r16 | 3eb005b |
 | power, workload at 900 MHz | not specified | 100.83 mW (estimate, fakeram views) | r16 | 3eb005b |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | pass; survivors listed in r06 | r16 | 3eb005b |
-| ECO instances changed | below 2% | 0.57% (505 added, 14 removed) on the placed database of r14, not routed | r11 | 5c952e5 |
+| ECO instances changed | below 2% | 0.55% (505 added, 14 removed, of 93,773) on r16's routed database, routed with no marker; setup -1,010.2 ps at SS after it | r19 | 8ccdcb7 |
 | repair after the detailed route | not specified | on r16's first route: setup -67.6 ps to +9.9 ps and hold -18.9 to +10.0 ps as the repair timed it, 556 cells added and 662 resized; after the whole route -82.3 ps, since changed nets were timed without their wires | r16 | 3eb005b |
 
 Runs and their records are in `runs/` (`runs/index.rst`). The cell count is
@@ -105,13 +106,15 @@ estimates.
   the M5 estimate (r17). The registers at the north-east corner lie 480 um
   from the clock pin, and the wire alone costs about 170 ps. Skew and the FF
   insertion pass.
-- The coalescing-disable ECO: its patch is placed on r16's routed database
-  (the comparison now counts a gate's clones from the tree as the gate, and
-  an endpoint that the check on fresh patterns finds wrong gets its cone
-  copied in a second attempt), but its route, GDS and `signoff run
-  signoff/nqe_eco.toml` have not completed. `make signoff` now runs the ECO
-  and its sign-off after the frozen design (`eco-signoff`). Release 1.0 is
-  not tagged, since neither configuration is signed off.
+- The coalescing-disable ECO ran to its GDS on r16's routed database (r19):
+  505 cells added and 14 removed, 0.55% of 93,773 instances against the 2%
+  bound, and the route ended with no marker. Its setup at SS is -1,010.2 ps
+  (-82.3 ps before it): the substitution search picks nets by function and
+  cell count, not by arrival, and hung the coalescer's counters on a late
+  net of the configuration decode. It needs a timing bound or the changed
+  cones copied with their registers. `make signoff` now runs the ECO and its
+  sign-off after the frozen design (`eco-signoff`). Release 1.0 is not
+  tagged, since neither configuration is signed off.
 - `make signoff` from a clean checkout is estimated at about 6 hours from
   r14's and r16's stage times (synthesis to global route about 1 hour 30
   minutes in r14,

@@ -212,3 +212,13 @@ views are estimates.
      - 93,773
      -
      - :doc:`r19_eco_on_r16`
+   * - r18
+     - post-route repair with estimated wires on changed nets, on r16's first route
+     - +10.3 before the route
+     - 0 before the route
+     - +10.0 before the route
+     - 0
+     -
+     -
+     -
+     - :doc:`r18_repair_with_wire_estimates`

@@ -202,16 +202,6 @@ views are estimates.
      -
      -
      - :doc:`r16_whole_route_after_repair`
-   * - r19
-     - coalescing-disable ECO on r16's routed database, to GDS
-     - -1,010.2
-     - -678,144
-     - -9.8 at SS
-     -
-     -
-     - 93,773
-     -
-     - :doc:`r19_eco_on_r16`
    * - r18
      - post-route repair with estimated wires on changed nets, on r16's first route
      - +10.3 before the route
@@ -222,3 +212,13 @@ views are estimates.
      -
      -
      - :doc:`r18_repair_with_wire_estimates`
+   * - r19
+     - coalescing-disable ECO on r16's routed database, to GDS
+     - -1,010.2
+     - -678,144
+     - -9.8 at SS
+     -
+     -
+     - 93,773
+     -
+     - :doc:`r19_eco_on_r16`

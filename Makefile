@@ -47,12 +47,13 @@ signoff-only:
 	$(MAKE) -k own-checks RESET_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	exit $$status
 
-# the coalescing-disable ECO on the routed database, its own sign-off and the
-# project's checks that read the layout (the floorplan is the frozen one's)
+# the coalescing-disable ECO on the routed database, its own sign-off (with
+# its own row in runs/signoff.csv) and the project's checks that read the
+# layout (the floorplan is the frozen one's)
 ECO_SIGNOFF_CONFIG = signoff/nqe_eco.toml
 eco-signoff: eco
 	status=0; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) || status=1; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k check-vt check-clock check-scan check-reset CHECK_RESULTS=$(ECO_RESULTS) \
 		CHECK_SPEF_slow=$(ECO_RESULTS)/6_final_ss.spef CHECK_SPEF_fast=$(ECO_RESULTS)/6_final_ff.spef \
 		RESET_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \

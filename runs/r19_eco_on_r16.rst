@@ -67,3 +67,39 @@ substitution stands for was not traced. The ECO is
 therefore not signable as built; the search needs a timing bound (a
 candidate's arrival against the endpoint's required time) or the changed
 cones copied from the patched netlist with their registers. That is open.
+
+Sign-off
+--------
+
+``make eco-signoff`` ran ``signoff run signoff/nqe_eco.toml`` (without
+``--record``, which the target now passes) and the project's layout checks
+on the ECO database, in 64 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL nqe-eco (not signed off): 22 passed; failed: frozen, routing,
+   drc, slack, clocks, electrical, record
+
+- ``equiv`` passes: the ECO database is equivalent to the resynthesized
+  patched RTL. ``goals`` passes (changed instances under 2%), as do ``bench``,
+  ``mutants``, ``coverage``, ``lvs``, ``gatesim`` and ``ir``.
+- ``slack``: setup -1,010.2 ps at SS on 1,565 endpoints and -334.1 ps at TT,
+  as above; hold -9.8 ps at SS, from ``u_poster.side[1][6]`` to a scan input
+  in the coalescer.
+- ``electrical``: 969 pins over the slew limit at SS, worst 654.5 ps at new
+  cells (``eco_134838_``), and r16's 3 capacitance misses plus one.
+- ``clocks``: 161.6 ps of clock slew at TT on ``u_config.vector_write`` and
+  70 more flop clock pins: the 45 new flops hang on the clock leaf of their
+  nearest flop of the same clock source, which then drives too much.
+- ``routing``: 9 M6 spacing markers between two new nets and
+  ``nqe_clock_trunk_2_net``; the ECO's router reported none.
+- ``drc``: r16's V1.S.2 marker.
+- ``frozen``: 14 removed cells are not listed under ``except`` (the removals
+  depend on the random patterns of the search, so a list would hold for one
+  run only), and ``FILLER_*`` matched no change.
+- ``record``: ``runs/signoff.csv`` had no row for ``nqe-eco``.
+
+Own checks on the ECO database: SLVT 1.9% of 94,243 cells; clock insertion
+476.5 ps and skew 101.5 ps at SS (both fail), 325.9 and 60.0 ps at FF; scan
+shift passes on all 16 chains, but the chains hold 982 to 1,028 flops, since
+the new flops all joined one chain (balance fails); the reset check passes.

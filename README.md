@@ -111,8 +111,13 @@ estimates.
   bound, and the route ended with no marker. Its setup at SS is -1,010.2 ps
   (-82.3 ps before it): the substitution search picks nets by function and
   cell count, not by arrival, and hung the coalescer's counters on a late
-  net of the configuration decode. It needs a timing bound or the changed
-  cones copied with their registers. `make signoff` now runs the ECO and its
+  net of the configuration decode. Its sign-off (`signoff/nqe_eco.toml`)
+  failed: `equiv` and the 2% goal pass, and slack, slew, clock slew at the
+  new flops' leaf, 9 M6 spacing markers beside the trunk, the frozen list
+  and the scan balance (982 to 1,028 flops a chain) fail. It needs a timing
+  bound or the changed cones copied with their registers, buffering, new
+  flops spread over chains and leaves, and a search that repeats (its
+  patterns are random). `make signoff` now runs the ECO and its
   sign-off after the frozen design (`eco-signoff`). Release 1.0 is not
   tagged, since neither configuration is signed off.
 - `make signoff` from a clean checkout is estimated at about 6 hours from

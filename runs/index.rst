@@ -203,10 +203,10 @@ views are estimates.
      -
      - :doc:`r16_whole_route_after_repair`
    * - r18
-     - post-route repair with estimated wires on changed nets, on r16's first route
-     - +10.3 before the route
-     - 0 before the route
-     - +10.0 before the route
+     - post-route repair with estimated wires on changed nets, on r16's first route, routed (no sign-off)
+     - -119.7
+     - -11,033
+     - -12.1
      - 0
      -
      -

@@ -57,6 +57,43 @@ iterations, and ended with no overflow: 1,259,438 um.
 Route and result
 ----------------
 
-The whole detailed route from these guides, at 12 threads, had not ended
-when this record was first written; its result is added below when it is
-in. No sign-off has run on r18.
+The whole detailed route from the new guides, at 12 threads, converged to
+no marker after eight passes (47,462, 9,354, 7,467, 368, 32, 9, 9, 0) in
+69.7 minutes, with a peak of 20.8 GB: 1,063,695 um of wire and 1,250,740
+vias. The stage's extraction after the route, with the SPEF read back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r16 (sign-off)
+     - r18 (stage's extraction, no sign-off)
+   * - setup, SS
+     - -82.3 ps, 518 endpoints
+     - -119.7 ps, 596 endpoints, TNS -11.03 ns
+   * - hold
+     - passes
+     - -12.1 ps, 14 endpoints
+   * - slew violations, SS
+     - 120
+     - 196
+   * - clock slew at TT
+     - 60.6 ps, 50 pins over 57 ps
+     - 74.8 ps, 275 pins over 52 ps behind 28 drivers
+   * - router markers
+     - 0
+     - 0
+
+r18 is worse than r16 on every timing figure, and the final stage and
+sign-off were not run on it. Its worst setup path ends at a clock-gate
+clone's enable; the first H-tree stage now takes 69.9 ps on that path, and
+two weak gates on it take 230.4 ps (``AND4x1``) and 192.0 ps (``AO21x1``).
+Two differences from r16 may account for it, and neither was separated:
+the whole global route after the repair gave every net, the clock nets
+included, new guides, where r16 kept the first route's guides for unchanged
+nets; and 101 clock leaf drivers got larger cells (31 in r16), whose
+5.9 fF clock inputs load the tree's region nets. The placement estimate on
+changed nets did remove the wire-load-model fault of r16, but the stage in
+its present form (commit 1360085) does not close timing. The next step is to
+keep the first route's guides for unchanged nets and the 57 ps threshold,
+and to judge the repair's estimate against the routed result net by net.

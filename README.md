@@ -29,9 +29,11 @@ at SS is -82.3 ps on 518 endpoints (-69.3 ps on 755 in r14), and 120 pins
 break the data slew limit: the post-route repair timed the nets it changed
 without their wires (the resizer had no estimate source, EST-0027), so
 repair buffers on the reset fan-out to the clock gates turned out weak once
-routed. The stage now strips the wires first and estimates changed nets
-from their placement (commit e01f244); that version has not yet run to its
-end. Clock insertion at SS stays at 436.4 ps against 350 ps (own check), a
+routed. A version that strips the wires first, estimates changed nets
+from their placement and routes the repaired design globally as a whole
+(commit 1360085, run r18) read worse after its route, -119.7 ps of setup
+and 74.8 ps of clock slew at TT, and was not signed off; r16 stays the best
+routed database. Clock insertion at SS stays at 436.4 ps against 350 ps (own check), a
 listed miss. The coalescing-disable ECO ran to its GDS on r16 (run r19,
 0.55% of instances changed, no router marker), but its setup at SS is
 -1,010.2 ps, since its substitutions ignore arrival times; the hand-off views
@@ -88,10 +90,13 @@ estimates.
   buffers (BUFx2 and an HB1xp67 of 198 ps) to clock-gate enables, and from
   `be_cmd_credit[4]` through a hold buffer of 160 ps. The post-route repair
   had read +9.9 ps: it timed the nets it changed on wire load models, that
-  is without wires (EST-0027). It now strips the wires first, reads the SPEF
-  and estimates changed nets from their placement (commit e01f244); on r16's
-  first route `repair_design` then found the same 132 slew violations and
-  left 16. That version has not yet run to its end.
+  is without wires (EST-0027). The stage now strips the wires first, reads
+  the SPEF, estimates changed nets from their placement and routes the
+  repaired design globally as a whole (commit 1360085). Run on r16's first
+  route (r18), it repaired to +10.3 ps, and read -119.7 ps on 596 endpoints,
+  hold -12.1 ps, 196 slew violations and 74.8 ps of clock slew at TT after
+  its route, worse than r16; the new guides for every net and 101 enlarged
+  clock leaf drivers were not separated as causes.
 - Data slew, 120 pins over 320 ps at SS, and capacitance, 3 pins over, at the
   same repair buffers (r16).
 - DRC, one V1.S.2 marker at (297.00, 49.58) on r16's route; the clock trunk,

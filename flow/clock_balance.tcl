@@ -113,7 +113,7 @@ proc balance_tree {} {
   set leaf_sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 
   # Gate slew at TT is repaired on the extracted route (flow/post_route_clock.tcl
-  # and post_route_repair.tcl). Here, with the ICGx5p33DC to ICGx8DC among the
+  # and closure_repair.tcl). Here, with the ICGx5p33DC to ICGx8DC among the
   # gate sizes and a 55 ps limit, each whole-stage trial loaded the branches
   # with those gates' larger clock inputs (5.9 fF against 2.2 fF): the gate
   # target rose from 383.5 to 411.6 ps and the latest free leaf from 382.9 to

@@ -10,11 +10,10 @@ export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
-# The flow's detailed route gives only the wires that the post-route repair
-# extracts, so it stops early: a bound of 1 runs passes 0 and 1 (44 minutes
-# at 12 threads in r16, every net routed, 8,999 markers left). The post-route stage then routes the repaired
-# design again from the guides with the full bound of 20 passes; markers left
-# after them are read from sign-off.
+# The flow's detailed route gives only the wires that the first closure round
+# extracts, so it stops early: a bound of 1 runs passes 0 and 1 (21 minutes
+# at 12 threads in r20, 8,999 markers left). The closure rounds route with the
+# full bound of 20 passes, which also clears those markers.
 export DETAILED_ROUTE_END_ITERATION = 1
 export POST_ROUTE_END_ITERATION = 20
 

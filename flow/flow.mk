@@ -22,11 +22,11 @@ STAGE_INPUTS_place = flow/scan_stitch.tcl flow/supplies.tcl
 STAGE_INPUTS_cts = flow/config_backend.mk flow/pre_cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/scan_restitch.tcl
 STAGE_INPUTS_grt = flow/config_route.mk flow/pre_grt.tcl flow/post_grt.tcl
 STAGE_INPUTS_route = flow/config_route.mk
-STAGE_INPUTS_postroute = flow/post_route_common.tcl flow/post_route_extract.tcl flow/post_route_clock.tcl \
-	flow/post_route_repair.tcl flow/post_route_droute.tcl constraints/nqe_func.sdc flow/config_route.mk flow/flow.mk
+STAGE_INPUTS_closure = flow/post_route_common.tcl flow/post_route_extract.tcl flow/post_route_clock.tcl \
+	flow/closure_repair.tcl flow/post_route_droute.tcl constraints/nqe_func.sdc flow/config_route.mk flow/flow.mk
 STAGE_INPUTS_final = flow/layer_rc.tcl
 
-.PHONY: synth floorplan gpl place cts grt route postroute final check-floorplan test-check-floorplan flow-picture FORCE
+.PHONY: synth floorplan gpl place cts grt route closure closure-round final check-floorplan test-check-floorplan flow-picture FORCE
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -80,53 +80,87 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/grt.done
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Repair on the extracted routed design, then a whole detailed route of the
-# repaired design from its guides (flow/post_route_repair.tcl says why). The
-# first route's result stays as 5_3_fillcell.odb, the repaired one becomes
-# 5_route.odb. A detailed route that stops on DRT-1231 runs again with the
-# nets of the pins it names stripped.
-postroute: $(FLOW_STAMPS)/postroute.done
 POST_ROUTE_RUN = $(ORFS) run
 POST_ROUTE_LOGS = $(FLOW_BUILD)/logs/asap7/nqe/base
-# sign-off's clock slew limit at TT (60 ps), less a margin: with 3 ps, the
-# route after repair left 50 pins over 57 ps and a worst of 60.6 ps (r16)
-POST_ROUTE_CLOCK_SLEW = 52
+# sign-off's clock slew limit at TT (60 ps), less 3 ps; at 52 ps r18 enlarged
+# 101 leaf drivers and still ended with 275 pins over 52 ps
+POST_ROUTE_CLOCK_SLEW = 57
 # the clock slew is read at TT alone
 POST_ROUTE_TT = CORNERS=typ 'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' POST_ROUTE_CLOCK_SLEW=$(POST_ROUTE_CLOCK_SLEW)
-$(FLOW_STAMPS)/postroute.done: $(FLOW_STAMPS)/postroute.hash $(FLOW_STAMPS)/route.done
-	$(POST_ROUTE_RUN) RUN_SCRIPT=$(abspath flow/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_4_0_extract \
-		POST_ROUTE_ODB=5_3_fillcell.odb POST_ROUTE_SPEF=$(abspath $(FLOW_RESULTS))/5_4_routed.spef \
-		POST_ROUTE_LABEL="routed, before repair" > /dev/null
-	$(POST_ROUTE_RUN) $(POST_ROUTE_TT) RUN_SCRIPT=$(abspath flow/post_route_clock.tcl) RUN_LOG_NAME_STEM=5_4_0_clock \
-		POST_ROUTE_ODB=5_3_fillcell.odb POST_ROUTE_SPEF=$(abspath $(FLOW_RESULTS))/5_4_routed.spef \
-		POST_ROUTE_CLOCK_LEAVES=$(abspath $(FLOW_RESULTS))/5_4_clock_leaves.txt POST_ROUTE_LABEL="routed, before repair" > /dev/null
-	$(POST_ROUTE_RUN) RUN_SCRIPT=$(abspath flow/post_route_repair.tcl) RUN_LOG_NAME_STEM=5_4_1_repair \
-		POST_ROUTE_SPEF=$(abspath $(FLOW_RESULTS))/5_4_routed.spef \
-		POST_ROUTE_CLOCK_LEAVES=$(abspath $(FLOW_RESULTS))/5_4_clock_leaves.txt > /dev/null
-	rm -f $(FLOW_RESULTS)/5_4_route_pins.txt
-	@for attempt in 1 2 3; do \
-		$(POST_ROUTE_RUN) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(abspath flow/post_route_droute.tcl) \
-			RUN_LOG_NAME_STEM=5_4_2_route_$$attempt > /dev/null; \
-		status=$$?; \
-		log=$(POST_ROUTE_LOGS)/5_4_2_route_$$attempt.log; \
-		grep "^post_route:" $$log; \
-		if [ $$status -eq 0 ] || ! grep -q "^post_route: retry after DRT-1231" $$log; then break; fi; \
-		sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log >> $(FLOW_RESULTS)/5_4_route_pins.txt; \
-		if [ ! -s $(FLOW_RESULTS)/5_4_route_pins.txt ]; then echo "post_route: DRT-1231 names no pin"; break; fi; \
+# Closure: rounds of repair on the extracted routed design, each routing
+# again only the nets whose pins changed (flow/closure_repair.tcl), until the
+# extraction shows no setup, hold, slew or capacitance miss and no clock pin
+# over the leaf limit, or CLOSURE_ROUNDS have run. Round N writes
+# 5_5_N_route.odb; the last becomes 5_route.odb.
+closure: $(FLOW_STAMPS)/closure.done
+CLOSURE_INPUT ?= 5_3_fillcell.odb
+CLOSURE_ROUNDS ?= 2
+# setup repair target, 10 ps above zero
+CLOSURE_SETUP_MARGIN ?= 10
+CLOSURE_SPEF = $(abspath $(FLOW_RESULTS))/5_5_$(CLOSURE_ROUND).spef
+CLOSURE_LEAVES = $(abspath $(FLOW_RESULTS))/5_5_$(CLOSURE_ROUND)_clock_leaves.txt
+CLOSURE_ROUND_INPUT = $(if $(filter 1,$(CLOSURE_ROUND)),$(CLOSURE_INPUT),5_5_$(shell echo $$(($(CLOSURE_ROUND) - 1)))_route.odb)
+$(FLOW_STAMPS)/closure.done: $(FLOW_STAMPS)/closure.hash $(FLOW_STAMPS)/route.done
+	@last=0; \
+	for round in $$(seq 1 $(CLOSURE_ROUNDS)); do \
+		$(MAKE) --no-print-directory closure-round CLOSURE_ROUND=$$round || exit 1; \
+		if [ -e $(FLOW_RESULTS)/5_5_$${round}_clean ]; then break; fi; \
+		last=$$round; \
 	done; \
-	exit $$status
-	cp $(FLOW_RESULTS)/5_4_2_route.odb $(FLOW_RESULTS)/5_route.odb
-	$(POST_ROUTE_RUN) RUN_SCRIPT=$(abspath flow/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_4_3_extract \
-		POST_ROUTE_ODB=5_route.odb POST_ROUTE_SPEF=$(abspath $(FLOW_RESULTS))/5_4_repaired.spef \
-		POST_ROUTE_LABEL="after repair and route" > /dev/null
-	$(POST_ROUTE_RUN) $(POST_ROUTE_TT) RUN_SCRIPT=$(abspath flow/post_route_clock.tcl) RUN_LOG_NAME_STEM=5_4_3_clock \
-		POST_ROUTE_ODB=5_route.odb POST_ROUTE_SPEF=$(abspath $(FLOW_RESULTS))/5_4_repaired.spef \
-		POST_ROUTE_CLOCK_LEAVES=$(abspath $(FLOW_RESULTS))/5_4_clock_leaves_after.txt POST_ROUTE_LABEL="after repair and route" > /dev/null
-	grep -h "^post_route:" $(POST_ROUTE_LOGS)/5_4_[0-3]_*.log
+	$(MAKE) --no-print-directory closure-result CLOSURE_ROUND=$$last
 	touch $@
 
+# One round: extraction and leaf list of its input; a clean input ends the
+# stage (5_5_N_clean), otherwise repair and route.
+CLOSURE_CLEAN_SETUP = ^post_route: round $(CLOSURE_ROUND) input setup [0-9.]* ps TNS 0.0 ps on 0 endpoints, hold [0-9.]* ps TNS 0.0 ps on 0 endpoints, slew 0, cap 0$$
+CLOSURE_CLEAN_CLOCK = ^post_route: round $(CLOSURE_ROUND) input clock slew at TT worst [0-9.]* ps, 0 flop clock pins
+closure-round:
+	rm -f $(FLOW_RESULTS)/5_5_$(CLOSURE_ROUND)_clean $(FLOW_RESULTS)/5_5_$(CLOSURE_ROUND)_route_pins.txt
+	$(POST_ROUTE_RUN) RUN_SCRIPT=$(abspath flow/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_5_$(CLOSURE_ROUND)_0_extract \
+		POST_ROUTE_ODB=$(CLOSURE_ROUND_INPUT) POST_ROUTE_SPEF=$(CLOSURE_SPEF) \
+		POST_ROUTE_LABEL="round $(CLOSURE_ROUND) input" > /dev/null
+	$(POST_ROUTE_RUN) $(POST_ROUTE_TT) RUN_SCRIPT=$(abspath flow/post_route_clock.tcl) RUN_LOG_NAME_STEM=5_5_$(CLOSURE_ROUND)_0_clock \
+		POST_ROUTE_ODB=$(CLOSURE_ROUND_INPUT) POST_ROUTE_SPEF=$(CLOSURE_SPEF) \
+		POST_ROUTE_CLOCK_LEAVES=$(CLOSURE_LEAVES) POST_ROUTE_LABEL="round $(CLOSURE_ROUND) input" > /dev/null
+	grep -h "^post_route:" $(POST_ROUTE_LOGS)/5_5_$(CLOSURE_ROUND)_0_*.log
+	@if grep -q "$(CLOSURE_CLEAN_SETUP)" $(POST_ROUTE_LOGS)/5_5_$(CLOSURE_ROUND)_0_extract.log \
+		&& grep -q "$(CLOSURE_CLEAN_CLOCK)" $(POST_ROUTE_LOGS)/5_5_$(CLOSURE_ROUND)_0_clock.log; then \
+		echo "closure: round $(CLOSURE_ROUND) input has nothing to repair"; \
+		touch $(FLOW_RESULTS)/5_5_$(CLOSURE_ROUND)_clean; \
+		exit 0; \
+	fi; \
+	$(POST_ROUTE_RUN) RUN_SCRIPT=$(abspath flow/closure_repair.tcl) RUN_LOG_NAME_STEM=5_5_$(CLOSURE_ROUND)_1_repair \
+		CLOSURE_ROUND=$(CLOSURE_ROUND) CLOSURE_INPUT=$(CLOSURE_ROUND_INPUT) CLOSURE_OUTPUT=5_5_$(CLOSURE_ROUND)_repair.odb \
+		CLOSURE_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN) \
+		POST_ROUTE_SPEF=$(CLOSURE_SPEF) POST_ROUTE_CLOCK_LEAVES=$(CLOSURE_LEAVES) > /dev/null || exit 1; \
+	grep "^closure:\|^post_route:" $(POST_ROUTE_LOGS)/5_5_$(CLOSURE_ROUND)_1_repair.log; \
+	for attempt in 1 2 3; do \
+		$(POST_ROUTE_RUN) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(abspath flow/post_route_droute.tcl) \
+			POST_ROUTE_REPAIRED=5_5_$(CLOSURE_ROUND)_repair.odb POST_ROUTE_ROUTED=5_5_$(CLOSURE_ROUND)_route.odb \
+			POST_ROUTE_PINS=5_5_$(CLOSURE_ROUND)_route_pins.txt \
+			RUN_LOG_NAME_STEM=5_5_$(CLOSURE_ROUND)_2_route_$$attempt > /dev/null; \
+		status=$$?; \
+		log=$(POST_ROUTE_LOGS)/5_5_$(CLOSURE_ROUND)_2_route_$$attempt.log; \
+		grep "^post_route:" $$log; \
+		if [ $$status -eq 0 ] || ! grep -q "^post_route: retry after DRT-1231" $$log; then break; fi; \
+		sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log >> $(FLOW_RESULTS)/5_5_$(CLOSURE_ROUND)_route_pins.txt; \
+		if [ ! -s $(FLOW_RESULTS)/5_5_$(CLOSURE_ROUND)_route_pins.txt ]; then echo "post_route: DRT-1231 names no pin"; break; fi; \
+	done; \
+	exit $$status
+
+# figures of the last round's result, which becomes 5_route.odb
+closure-result:
+	cp $(FLOW_RESULTS)/$(if $(filter 0,$(CLOSURE_ROUND)),$(CLOSURE_INPUT),5_5_$(CLOSURE_ROUND)_route.odb) $(FLOW_RESULTS)/5_route.odb
+	$(POST_ROUTE_RUN) RUN_SCRIPT=$(abspath flow/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_5_9_extract \
+		POST_ROUTE_ODB=5_route.odb POST_ROUTE_SPEF=$(abspath $(FLOW_RESULTS))/5_5_closed.spef \
+		POST_ROUTE_LABEL="after closure" > /dev/null
+	$(POST_ROUTE_RUN) $(POST_ROUTE_TT) RUN_SCRIPT=$(abspath flow/post_route_clock.tcl) RUN_LOG_NAME_STEM=5_5_9_clock \
+		POST_ROUTE_ODB=5_route.odb POST_ROUTE_SPEF=$(abspath $(FLOW_RESULTS))/5_5_closed.spef \
+		POST_ROUTE_CLOCK_LEAVES=$(abspath $(FLOW_RESULTS))/5_5_clock_leaves_closed.txt POST_ROUTE_LABEL="after closure" > /dev/null
+	grep -h "^post_route:\|^closure:" $(POST_ROUTE_LOGS)/5_5_*.log
+
 # density fill, final report with extraction, netlist and GDS
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/postroute.done
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/closure.done
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@

@@ -1,7 +1,7 @@
 # Clock leaf drivers whose flops see more clock slew at TT than sign-off's
 # 60 ps less a margin, on the extracted routed design. The session loads the
 # TT libraries alone, since the slew of a vertex is read for one corner, as
-# sign-off reads it. post_route_repair.tcl gives each listed driver a larger
+# sign-off reads it. closure_repair.tcl gives each listed driver a larger
 # cell.
 source $::env(FLOW_DIR)/post_route_common.tcl
 

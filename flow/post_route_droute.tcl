@@ -5,9 +5,15 @@
 # and their nets lose their wires before the route runs again.
 source $::env(FLOW_DIR)/post_route_common.tcl
 
-load_design 5_4_1_repair.odb 5_route.sdc
+# the closure rounds name their own databases
+set repaired [expr {[info exists ::env(POST_ROUTE_REPAIRED)] ? $::env(POST_ROUTE_REPAIRED) : "5_4_1_repair.odb"}]
+set routed [expr {[info exists ::env(POST_ROUTE_ROUTED)] ? $::env(POST_ROUTE_ROUTED) : "5_4_2_route.odb"}]
+set pins_file [expr {[info exists ::env(POST_ROUTE_PINS)] ? $::env(POST_ROUTE_PINS) : "5_4_route_pins.txt"}]
+set drc_report $::env(REPORTS_DIR)/[file rootname $routed]_drc.rpt
+
+load_design $repaired 5_route.sdc
 set block [ord::get_db_block]
-set retry $::env(RESULTS_DIR)/5_4_route_pins.txt
+set retry $::env(RESULTS_DIR)/$pins_file
 if {[file exists $retry]} {
   set file [open $retry]
   set names [lsearch -all -inline -not -exact [split [string trim [read $file]] \n] ""]
@@ -28,7 +34,7 @@ if {[file exists $retry]} {
 }
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_route_drc.rpt \
+set arguments [list -output_drc $drc_report \
   -droute_end_iter $::env(POST_ROUTE_END_ITERATION) -verbose 1]
 
 proc route {arguments} {
@@ -46,11 +52,11 @@ if {[check_antennas]} {
   repair_antennas
   route $arguments
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/[file rootname $routed]_antennas.log
 
 set markers 0
-if {[file exists $::env(REPORTS_DIR)/5_4_route_drc.rpt]} {
-  set file [open $::env(REPORTS_DIR)/5_4_route_drc.rpt]
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
   set markers [regexp -all -line {^\s*violation type} [read $file]]
   close $file
 }
@@ -62,4 +68,4 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_4_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$routed

@@ -222,3 +222,13 @@ views are estimates.
      - 93,773
      -
      - :doc:`r19_eco_on_r16`
+   * - r20
+     - whole flow rebuilt, two closure rounds on the first route, routed (no sign-off)
+     - -32.3
+     - -199
+     - +10.1
+     - 0
+     - 0 router markers
+     -
+     -
+     - :doc:`r20_closure_rounds`

@@ -39,6 +39,14 @@ listed miss. The coalescing-disable ECO ran to its GDS on r16 (run r19,
 -1,010.2 ps, since its substitutions ignore arrival times; the hand-off views
 were built from r14 (run r11). Release 1.0 is not cut.
 
+The post-route stage has since been replaced by closure rounds (`make
+closure`, commit 2b4d89c), which repair on the extracted route and route
+again only the nets whose pins changed. On a whole rebuild of the flow (run
+r20) two rounds took setup from -67.6 ps on 805 endpoints to -32.3 ps on
+18, hold to +10.1 ps, slew pins from 177 to 40, with no router marker and
+62.9 ps of clock slew at TT on 20 pins, by the flow's extraction. No
+sign-off has run on r20 yet, so the targets below still give r16.
+
 **RTL freeze.** The RTL is frozen at commit eddfd6a (the content of `rtl/`
 since then). The die outline at freeze is 320.976 x 161.730 um (51,911 um2,
 core 50,615 um2). A later RTL change needs a reason from a report, a review or
@@ -129,8 +137,10 @@ estimates.
   r14's and r16's stage times (synthesis to global route about 1 hour 30
   minutes in r14,
   first route 54 minutes, post-route stage 1 hour 58 minutes, final 10
-  minutes, sign-off 61 minutes), before the ECO; it has not been run whole
-  with the post-route stage.
+  minutes, sign-off 61 minutes), before the ECO. In r20, on another
+  machine, synthesis to the first route took 1 hour 26 minutes and the
+  closure rounds 65 minutes; `make signoff` has not been run whole with
+  them.
 
 ## Building and testing
 
@@ -148,7 +158,7 @@ Other targets:
 | Target | What it does |
 | --- | --- |
 | `make bench` | the testbench on the RTL through `signoff` |
-| `make synth`, `make floorplan`, `make gpl`, `make place`, `make cts`, `make grt`, `make route`, `make postroute`, `make final` | the flow stages, in `build/flow` (detailed routing at `ROUTE_CORES`, 12 threads); `postroute` repairs the extracted routed design and routes the changed nets again |
+| `make synth`, `make floorplan`, `make gpl`, `make place`, `make cts`, `make grt`, `make route`, `make closure`, `make final` | the flow stages, in `build/flow` (detailed routing at `ROUTE_CORES`, 12 threads); `closure` runs `CLOSURE_ROUNDS` rounds of repair on the extracted routed design, each routing the changed nets again |
 | `make signoff` | the flow to GDS from a clean checkout, then the whole `signoff run --record` and the project's own checks (outside CI); 5 hours 25 minutes from a clean checkout in r14, 2 hours 46 of them in the detailed route, before the post-route stage; with the post-route stage about 6 hours by r14's and r16's stage times (not yet run whole), and `eco-signoff` after it |
 | `make check-clock-grt` | clock insertion and skew on the global route, ahead of the detailed route |
 | `make eco-rtl`, `make eco-test` | the coalescing-disable patch applied to a copy of the tree in `build/eco/src`, and its directed test on the frozen and patched RTL |

@@ -34,11 +34,17 @@ early: gpl
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_BUILD)/early
 
 # the whole sign-off on the routed design, then the project's own checks; a
-# fresh checkout builds everything from synthesis to GDS first
+# fresh checkout builds everything from synthesis to GDS first. The ECO and its
+# sign-off run beside the frozen design's, since neither reads the other's
+# results.
 signoff: final
+	@mkdir -p $(SIGNOFF_BUILD)
+	$(MAKE) signoff-only > $(SIGNOFF_BUILD)/signoff-only.log 2>&1 & frozen=$$!; \
+	$(MAKE) eco-signoff > $(SIGNOFF_BUILD)/eco-signoff.log 2>&1 & eco=$$!; \
 	status=0; \
-	$(MAKE) signoff-only || status=1; \
-	$(MAKE) eco-signoff || status=1; \
+	wait $$frozen || status=1; \
+	wait $$eco || status=1; \
+	tail -5 $(SIGNOFF_BUILD)/signoff-only.log $(SIGNOFF_BUILD)/eco-signoff.log; \
 	exit $$status
 
 signoff-only:
@@ -54,7 +60,7 @@ ECO_SIGNOFF_CONFIG = signoff/nqe_eco.toml
 eco-signoff: eco
 	status=0; \
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k check-vt check-clock check-scan check-reset CHECK_RESULTS=$(ECO_RESULTS) \
+	$(MAKE) -k check-vt check-clock check-scan check-reset CHECK_RESULTS=$(ECO_RESULTS) CHECK_WORK=build/checks-eco \
 		CHECK_SPEF_slow=$(ECO_RESULTS)/6_final_ss.spef CHECK_SPEF_fast=$(ECO_RESULTS)/6_final_ff.spef \
 		RESET_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	exit $$status

@@ -47,6 +47,7 @@ global_route -start_incremental
 # two sizes up.
 set leaf_ladder {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set upsized 0
+set at_top {}
 set file [open $::env(POST_ROUTE_CLOCK_LEAVES)]
 set leaf_names [lsearch -all -inline -not -exact [split [string trim [read $file]] \n] ""]
 close $file
@@ -64,9 +65,93 @@ foreach name $leaf_names {
   if {$choice ne $master} {
     $inst swapMaster [[ord::get_db] findMaster $choice]
     incr upsized
+  } else {
+    lappend at_top $inst
   }
 }
 puts "closure: $upsized of [llength $leaf_names] clock leaf drivers given a larger cell"
+
+# A leaf driver already at the top of its ladder has its load split: a twin
+# of the same cell on the same inputs takes the clock pins on the far side of
+# the median along the longer side of the pins' box, and stands at their
+# centre. r20's second round left 20 pins over 57 ps at TT behind three such
+# drivers. The twin's inputs load the next stage up by one more pin.
+proc closure_split_leaf {inst} {
+  set block [ord::get_db_block]
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  set net [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend loads [list $iterm $x $y]
+  }
+  if {[llength $loads] < 2 || [llength [$net getBTerms]]} {
+    return 0
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$wide >= $tall ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  lassign [$inst getLocation] driver_x driver_y
+  # the half farther from the driver moves
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set middle [lindex [lindex $sorted $half] $axis]
+  set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set moving [expr {$driver_at < $middle ? $high : $low}]
+
+  # named as the tree names its clones, which the ECO traces back to the gate
+  set number 100
+  while {[$block findInst [$inst getName]_clone_$number] ne "NULL"} {
+    incr number
+  }
+  set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone_$number]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set twin_net [odb::dbNet_create $block [$net getName]_clone_$number]
+  $twin_net setSigType [$net getSigType]
+  [$twin findITerm [[$output getMTerm] getName]] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  foreach load $moving {
+    lassign $load iterm x y
+    $iterm disconnect
+    $iterm connect $twin_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $twin setLocation [expr {$sum_x / [llength $moving]}] [expr {$sum_y / [llength $moving]}]
+  $twin setPlacementStatus PLACED
+  return [llength $moving]
+}
+set split 0
+set split_pins 0
+foreach inst $at_top {
+  set moved [closure_split_leaf $inst]
+  if {$moved} {
+    incr split
+    incr split_pins $moved
+  }
+}
+if {$split} {
+  global_connect
+}
+puts "closure: $split of [llength $at_top] clock leaf drivers at the largest cell split, $split_pins clock pins moved to their twins"
 
 # Nets the resizer creates or changes have no parasitics until the next
 # extraction and are timed on the wire load model (EST-0027). Sizing goes

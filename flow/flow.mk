@@ -94,9 +94,10 @@ POST_ROUTE_TT = CORNERS=typ 'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_L
 # 5_5_N_route.odb; the last becomes 5_route.odb.
 closure: $(FLOW_STAMPS)/closure.done
 CLOSURE_INPUT ?= 5_3_fillcell.odb
-CLOSURE_ROUNDS ?= 2
-# setup repair target, 10 ps above zero
-CLOSURE_SETUP_MARGIN ?= 10
+CLOSURE_ROUNDS ?= 3
+# setup repair target above zero; r20's rounds read 35 and 42 ps worse once
+# routed than repaired, on nets timed on the wire load model
+CLOSURE_SETUP_MARGIN ?= 25
 CLOSURE_SPEF = $(abspath $(FLOW_RESULTS))/5_5_$(CLOSURE_ROUND).spef
 CLOSURE_LEAVES = $(abspath $(FLOW_RESULTS))/5_5_$(CLOSURE_ROUND)_clock_leaves.txt
 CLOSURE_ROUND_INPUT = $(if $(filter 1,$(CLOSURE_ROUND)),$(CLOSURE_INPUT),5_5_$(shell echo $$(($(CLOSURE_ROUND) - 1)))_route.odb)

@@ -1,5 +1,7 @@
 CHECK_RESULTS ?= build/flow/results/asap7/nqe/base
 CHECK_OPENROAD = timeout 3600 openroad -exit -no_init -no_splash
+# the ECO's checks run beside the frozen design's, in a work folder of their own
+CHECK_WORK ?= build/checks
 
 .PHONY: check-utilization check-vt check-clock check-clock-grt check-scan check-reset own-checks own-check-faults
 
@@ -31,10 +33,10 @@ check-clock-grt:
 	exit $$status
 
 check-scan:
-	python3 scripts/scan_shift.py $(CHECK_RESULTS)/6_final.v
+	python3 scripts/scan_shift.py --work $(CHECK_WORK)/scan_shift $(CHECK_RESULTS)/6_final.v
 
 check-reset:
-	python3 scripts/reset_check.py $(if $(RESET_NETLIST),--netlist $(RESET_NETLIST))
+	python3 scripts/reset_check.py --work $(CHECK_WORK)/reset_check $(if $(RESET_NETLIST),--netlist $(RESET_NETLIST))
 
 own-checks: check-utilization check-vt check-clock check-scan check-reset
 

@@ -493,3 +493,13 @@ proc eco::count_line {counts} {
     return [format "eco: cells added %d, removed %d, resized %d, moved %d, of %d (%.2f%%)" \
         $added $removed $resized $moved $total [expr {100.0 * ($added + $removed + $resized + $moved) / $total}]]
 }
+
+# whether any signal net has routed wires
+proc eco::routed {block} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}

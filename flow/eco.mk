@@ -8,6 +8,8 @@ ECO_THREADS ?= 4
 ECO_ROUTE_MEMORY_GB ?= 25
 # 0 leaves the patched nets without a global route, for a database that has none
 ECO_GLOBAL_ROUTE ?= 1
+# the random patterns of the comparison repeat for the same seed
+ECO_SEED ?= 1
 
 ECO_FLOW = $(ECO_BUILD)/flow
 ECO_RESULTS = $(ECO_BUILD)/results
@@ -25,7 +27,8 @@ eco_libs_ss = $(call flow_variable,SLOW_LIB_FILES)
 eco_libs_ff = $(call flow_variable,FAST_LIB_FILES)
 ECO_ENV = ECO_ODB=$(ECO_ODB) ECO_NETLIST=$(ECO_NETLIST) ECO_FROZEN_NETLIST=$(ECO_FROZEN_NETLIST) \
 	ECO_FROZEN_SRC=rtl ECO_SRC=$(ECO_SRC) ECO_RESULTS=$(ECO_RESULTS) ECO_THREADS=$(ECO_THREADS) \
-	ECO_ROUTE_MEMORY_GB=$(ECO_ROUTE_MEMORY_GB) ECO_GLOBAL_ROUTE=$(ECO_GLOBAL_ROUTE) PLATFORM_DIR=$(ECO_PLATFORM)
+	ECO_ROUTE_MEMORY_GB=$(ECO_ROUTE_MEMORY_GB) ECO_GLOBAL_ROUTE=$(ECO_GLOBAL_ROUTE) PLATFORM_DIR=$(ECO_PLATFORM) \
+	ECO_SEED=$(ECO_SEED)
 ECO_OUTPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds \
 	$(foreach corner,$(ECO_CORNERS),$(ECO_RESULTS)/6_final_$(corner).spef $(ECO_LOGS)/3_input_$(corner).log)
 

@@ -8,14 +8,21 @@ namespace eval eco {
 # Random bit vectors, one per key, the same for both netlists in a session.
 # Values are evaluated as unbounded two's complement integers, so the bits above
 # the width add the pattern in which every leaf is 0. A wide vector is joined
-# from 64-bit words of /dev/urandom in halves, since Tcl parses a long number
-# in quadratic time; for the same reason a value is never turned into a
-# string.
+# from 64-bit words in halves, since Tcl parses a long number in quadratic
+# time; for the same reason a value is never turned into a string.
+# The words are the AES-128-CTR key stream of ECO_SEED, so that a run with the
+# same seed draws the same patterns and finds the same substitutions.
 proc eco::random_bits {} {
     variable width
     variable source
     if {![info exists source]} {
-        set source [open /dev/urandom rb]
+        set seed [expr {[info exists ::env(ECO_SEED)] ? $::env(ECO_SEED) : 1}]
+        if {![string is digit -strict $seed]} {
+            error "eco: ECO_SEED $seed is not a whole number"
+        }
+        set key [format %032llx $seed]
+        set source [open "|openssl enc -aes-128-ctr -nosalt -K $key -iv [string repeat 0 32] -in /dev/zero" rb]
+        puts "eco: random patterns from seed $seed"
     }
     binary scan [read $source [expr {$width / 8}]] wu* words
     set span 64

@@ -10,6 +10,13 @@ ECO_ROUTE_MEMORY_GB ?= 25
 ECO_GLOBAL_ROUTE ?= 1
 # the random patterns of the comparison repeat for the same seed
 ECO_SEED ?= 1
+# The substitution search admits a source whose estimated arrival, plus one
+# gate stage for each gate added, meets the target's required time at SS less
+# the margin. A copied gate also counts one stage.
+ECO_STAGE_PS ?= 30
+ECO_SETUP_MARGIN_PS ?= 40
+# endpoints that the search has not mended by then get their cones copied
+ECO_SEARCH_SECONDS ?= 900
 
 ECO_FLOW = $(ECO_BUILD)/flow
 ECO_RESULTS = $(ECO_BUILD)/results
@@ -28,7 +35,9 @@ eco_libs_ff = $(call flow_variable,FAST_LIB_FILES)
 ECO_ENV = ECO_ODB=$(ECO_ODB) ECO_NETLIST=$(ECO_NETLIST) ECO_FROZEN_NETLIST=$(ECO_FROZEN_NETLIST) \
 	ECO_FROZEN_SRC=rtl ECO_SRC=$(ECO_SRC) ECO_RESULTS=$(ECO_RESULTS) ECO_THREADS=$(ECO_THREADS) \
 	ECO_ROUTE_MEMORY_GB=$(ECO_ROUTE_MEMORY_GB) ECO_GLOBAL_ROUTE=$(ECO_GLOBAL_ROUTE) PLATFORM_DIR=$(ECO_PLATFORM) \
-	ECO_SEED=$(ECO_SEED)
+	ECO_SEED=$(ECO_SEED) ECO_STAGE_PS=$(ECO_STAGE_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
+	ECO_SEARCH_SECONDS=$(ECO_SEARCH_SECONDS) \
+	ECO_INPUT_SPEF=$(ECO_BUILD)/work/input_ss.spef
 ECO_OUTPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds \
 	$(foreach corner,$(ECO_CORNERS),$(ECO_RESULTS)/6_final_$(corner).spef $(ECO_LOGS)/3_input_$(corner).log)
 
@@ -51,8 +60,10 @@ eco: eco-synth
 # Patch, placement in the kept room and global route. A patch whose check on
 # fresh patterns finds endpoints still wrong exits with status 3; they go to
 # 1_patch_copy.txt, and the patch runs again from the routed database with
-# their cones copied.
-$(ECO_RESULTS)/1_patch.odb: $(ECO_FLOW)/stamps/synth.done $(ECO_ODB) flow/eco/netlist.tcl flow/eco/compare.tcl flow/eco/patch.tcl
+# their cones copied. The report of the input at SS comes first, since its
+# SPEF gives the search its timing windows on a routed database.
+$(ECO_RESULTS)/1_patch.odb: $(ECO_FLOW)/stamps/synth.done $(ECO_ODB) $(ECO_LOGS)/3_input_ss.log \
+		flow/eco/netlist.tcl flow/eco/compare.tcl flow/eco/patch.tcl constraints/nqe_func.sdc flow/layer_rc.tcl
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/1_patch_copy.txt
 	@for attempt in 1 2 3; do \
@@ -98,7 +109,7 @@ $(ECO_RESULTS)/6_final_%.spef: $(ECO_RESULTS)/6_final.odb flow/eco/report.tcl
 		|| { tail -20 $(ECO_LOGS)/3_final_$*.log; exit 1; }
 
 $(ECO_LOGS)/3_input_%.log: $(ECO_ODB) flow/eco/report.tcl
-	@mkdir -p $(ECO_BUILD)/work
+	@mkdir -p $(ECO_BUILD)/work $(ECO_LOGS)
 	$(ECO_ENV) ECO_LIBS='$(eco_libs_$*)' ECO_CORNER=$* ECO_STAGE=before ECO_REPORT_ODB=$< \
 	ECO_SPEF=$(ECO_BUILD)/work/input_$*.spef $(ECO_OPENROAD) flow/eco/report.tcl > $@.tmp 2>&1 \
 		|| { tail -20 $@.tmp; exit 1; }

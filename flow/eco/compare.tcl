@@ -384,6 +384,127 @@ proc eco::new_cone {root} {
     return [dict keys $seen]
 }
 
+# Arrival and required time of a routed net (ps) from the timing windows
+# that the patch takes before the search, with the delay that accepted
+# substitutions add before it. A net without a required time is unbounded.
+proc eco::window_arrival {net} {
+    variable arrival
+    variable late
+    set base [expr {[dict exists $arrival $net] ? [dict get $arrival $net] : 0.0}]
+    return [expr {$base + ([dict exists $late $net] ? [dict get $late $net] : 0.0)}]
+}
+
+proc eco::deadline {net} {
+    variable required
+    variable margin
+    if {![dict exists $required $net]} {
+        return ""
+    }
+    return [expr {[dict get $required $net] - $margin}]
+}
+
+# Arrival of a net of the patched netlist once realized: the routed net that
+# carries it (a port, a paired flop, a macro pin or the earliest twin outside
+# exclude), a new flop's typical clock-to-Q arrival, or else its latest input
+# plus one stage for the copied gate.
+proc eco::estimate {root exclude {memo estimates}} {
+    upvar #0 ::eco::$memo estimates
+    variable new_gates
+    variable stage
+    set stack [list $root]
+    while {[llength $stack]} {
+        set net [lindex $stack end]
+        if {[dict exists $estimates $net]} {
+            set stack [lrange $stack 0 end-1]
+            continue
+        }
+        set known [carried_arrival $net $exclude]
+        if {$known ne ""} {
+            dict set estimates $net $known
+            set stack [lrange $stack 0 end-1]
+            continue
+        }
+        if {![dict exists $new_gates $net]} {
+            dict set estimates $net 0.0
+            set stack [lrange $stack 0 end-1]
+            continue
+        }
+        set inputs [lindex [dict get $new_gates $net] 2]
+        set pending {}
+        foreach input $inputs {
+            if {![dict exists $estimates $input]} {
+                lappend pending $input
+            }
+        }
+        if {[llength $pending]} {
+            lappend stack {*}$pending
+            continue
+        }
+        set latest 0.0
+        foreach input $inputs {
+            set latest [expr {max($latest, [dict get $estimates $input])}]
+        }
+        dict set estimates $net [expr {$latest + $stage}]
+        set stack [lrange $stack 0 end-1]
+    }
+    return [dict get $estimates $root]
+}
+
+proc eco::carried_arrival {net exclude} {
+    variable new_inputs
+    variable new_flop_outputs
+    variable new_block_outputs
+    variable old_flops
+    variable old_blocks
+    variable flop_pairs
+    variable downstream
+    variable clock_to_q
+    upvar #0 ::eco::new_value new_value
+    if {[string match const* $net] || $net eq ""} {
+        return 0.0
+    }
+    if {[dict exists $new_inputs $net]} {
+        set bterm [$::block findBTerm $net]
+        return [expr {$bterm eq "NULL" || [$bterm getNet] eq "NULL" ? 0.0 : [window_arrival [[$bterm getNet] getName]]}]
+    }
+    if {[dict exists $new_flop_outputs $net]} {
+        lassign [dict get $new_flop_outputs $net] name pin
+        if {![dict exists $flop_pairs $name]} {
+            return $clock_to_q
+        }
+        set outs [lindex [dict get $old_flops [dict get $flop_pairs $name]] 3]
+        return [expr {[dict exists $outs $pin] ? [window_arrival [dict get $outs $pin]] : $clock_to_q}]
+    }
+    if {[dict exists $new_block_outputs $net]} {
+        lassign [dict get $new_block_outputs $net] name pin
+        set outs [lindex [dict get $old_blocks $name] 2]
+        return [expr {[dict exists $outs $pin] ? [window_arrival [dict get $outs $pin]] : 0.0}]
+    }
+    if {![info exists new_value($net)]} {
+        return ""
+    }
+    set earliest ""
+    foreach twin [shareable $net] {
+        if {[dict exists $downstream $twin] || [dict exists $exclude $twin]} continue
+        set time [window_arrival $twin]
+        if {$earliest eq "" || $time < $earliest} {
+            set earliest $time
+        }
+    }
+    return $earliest
+}
+
+# Whether a new net, through the given number of added gates, reaches the
+# target early enough: its estimated arrival against the target's required
+# time less the setup margin.
+proc eco::in_time {net gates limit exclude {memo estimates}} {
+    variable stage
+    if {$limit eq ""} {
+        return 1
+    }
+    return [expr {[estimate $net $exclude $memo] + $gates * $stage <= $limit}]
+}
+
 # Copying the cone of every changed endpoint would copy all logic after a
 # change, which here is most of the coalescer. A routed net is therefore
 # first mended where it stands. Each routed net before changed endpoints,
@@ -414,6 +535,31 @@ proc eco::rectify {old new pairs changed seconds} {
     variable position [dict create]
     variable readers [dict create]
     index_values
+
+    # what the arrival estimates of new nets read
+    variable new_inputs [dict get $new inputs]
+    variable new_flop_outputs [dict create]
+    variable new_block_outputs [dict create]
+    variable old_flops [dict get $old flops]
+    variable old_blocks [dict get $old blocks]
+    variable flop_pairs $pairs
+    variable late [dict create]
+    variable estimates [dict create]
+    variable arrival
+    variable stage
+    dict for {name record} [dict get $new flops] {
+        dict for {pin net} [lindex $record 3] {
+            dict set new_flop_outputs $net [list $name $pin]
+        }
+    }
+    dict for {name record} [dict get $new blocks] {
+        dict for {pin net} [lindex $record 2] {
+            dict set new_block_outputs $net [list $name $pin]
+        }
+    }
+    set refused 0
+    variable early_estimates [dict create]
+    set unreachable [dict create]
 
     set index 0
     foreach net $old_order {
@@ -486,12 +632,16 @@ proc eco::rectify {old new pairs changed seconds} {
     set flips 0
     set trials 0
     set served [dict create]
+    set tried [dict create]
     foreach least {64 16 4 1} {
         foreach entry $targets {
             set target [lindex $entry 0]
             if {[dict size $mended] == [dict size $wanted] || [clock seconds] - $start > $seconds} break
             if {[dict exists $substituted $target]} continue
             if {[dict exists $served $target] && [dict get $served $target] < $least} continue
+            # Until a substitution is accepted, a target that reached its
+            # options and kept none would do the same again.
+            if {[dict exists $tried $target] && [dict get $tried $target] == [dict size $substituted]} continue
             set open 0
             foreach id [dict get $reach $target] {
                 if {![dict exists $mended $id]} {
@@ -499,6 +649,33 @@ proc eco::rectify {old new pairs changed seconds} {
                 }
             }
             if {$open < $least} continue
+
+            # A target that no new net before its open endpoints reaches in
+            # time is not flipped. Estimates without the loop exclusion are
+            # early, so this drops no admissible target, and since mended
+            # endpoints and shared nets only grow, a target dropped stays so.
+            if {[dict exists $unreachable $target]} continue
+            set limit [deadline $target]
+            if {$limit ne ""} {
+                set reachable 0
+                set seen [dict create]
+                foreach id [dict get $reach $target] {
+                    if {[dict exists $mended $id]} continue
+                    foreach net [new_cone [dict get $wanted_net $id]] {
+                        if {[dict exists $seen $net]} continue
+                        dict set seen $net 1
+                        if {[info exists new_value($net)] && [in_time $net 1 $limit {} early_estimates]} {
+                            set reachable 1
+                            break
+                        }
+                    }
+                    if {$reachable} break
+                }
+                if {!$reachable} {
+                    dict set unreachable $target 1
+                    continue
+                }
+            }
 
             # Patterns where the target must change (flips) and must not (keeps).
             # An endpoint that the target sees only in part still gains where it
@@ -535,6 +712,7 @@ proc eco::rectify {old new pairs changed seconds} {
             }
             dict set served $target [llength $targeted]
             if {[llength $targeted] < $least} continue
+            dict set tried $target [dict size $substituted]
 
             # new nets before the targeted endpoints
             set pool [dict create]
@@ -549,29 +727,55 @@ proc eco::rectify {old new pairs changed seconds} {
             # A new net in place of the target, or XORed with it, must give
             # exactly the flips. ORed or ANDed with the target, up to three new
             # nets may share them.
+            # Every candidate must also meet the timing bound: each source
+            # through the gates added for it, and for an OR, AND or XOR the
+            # target itself through the new gate, by the required time of the
+            # target less the margin.
+            set after [lindex $outcome 2]
+            set estimates [dict create]
+            set combining [expr {$limit eq "" || [window_arrival $target] + $stage <= $limit}]
             set rising [expr {($flips_needed & $value) == 0}]
             set falling [expr {($flips_needed & ~$value) == 0}]
             set options {}
             set ors {}
             set ands {}
+            set sources {}
             foreach net [dict keys $pool] {
+                if {[in_time $net 1 $limit $after]} {
+                    lappend sources $net
+                } else {
+                    incr refused
+                }
+            }
+            foreach net $sources {
                 foreach inverted {0 1} {
                     set candidate [expr {$inverted ? ~$new_value($net) : $new_value($net)}]
                     if {($flips_needed & ~($candidate ^ $value)) == 0 && ($keeps & ($candidate ^ $value)) == 0} {
                         lappend options [list [list $net] [list $inverted] replace [expr {1 + [inverter_cost $net $inverted]}]]
                     }
                     if {$rising && ($flips_needed & $candidate) != 0 && ($keeps & ~$value & $candidate) == 0} {
-                        lappend ors [list $net $inverted $candidate]
+                        if {$combining && [in_time $net [expr {1 + $inverted}] $limit $after]} {
+                            lappend ors [list $net $inverted $candidate]
+                        } else {
+                            incr refused
+                        }
                     }
                     if {$falling && ($flips_needed & ~$candidate) != 0 && ($keeps & $value & ~$candidate) == 0} {
-                        lappend ands [list $net $inverted [expr {~$candidate}]]
+                        if {$combining && [in_time $net [expr {1 + $inverted}] $limit $after]} {
+                            lappend ands [list $net $inverted [expr {~$candidate}]]
+                        } else {
+                            incr refused
+                        }
                     }
                     if {!$rising && !$falling && ($flips_needed & ~$candidate) == 0 && ($keeps & $candidate) == 0} {
-                        lappend options [list [list $net] [list $inverted] xor 1]
+                        if {$combining} {
+                            lappend options [list [list $net] [list $inverted] xor 1]
+                        } else {
+                            incr refused
+                        }
                     }
                 }
             }
-            set after [lindex $outcome 2]
             foreach operation {or and} parts [list $ors $ands] {
                 set chosen [cover $flips_needed $parts $after]
                 if {[llength $chosen]} {
@@ -598,6 +802,14 @@ proc eco::rectify {old new pairs changed seconds} {
                 incr trials
                 set substitution [list $sources $inverted $operation]
                 if {[try_substitution $target $substitution $endpoints $wanted]} {
+                    set reached [reach_time $target $substitution $after]
+                    set early_estimates [dict create]
+                    set delay [expr {$reached - ([dict exists $arrival $target] ? [dict get $arrival $target] : 0.0)}]
+                    foreach net [dict keys $after] {
+                        if {![dict exists $late $net] || [dict get $late $net] < $delay} {
+                            dict set late $net $delay
+                        }
+                    }
                     dict for {name copy} [copy_cone $sources 100000 $after] {
                         dict set planned $copy 1
                     }
@@ -618,7 +830,36 @@ proc eco::rectify {old new pairs changed seconds} {
         dict incr count [lindex $substitution 2]
     }
     puts "eco: [dict size $substituted] substitutions ($count) mend [dict size $mended] of [dict size $wanted] changed endpoints, $flips nets flipped, $trials trials, [expr {[clock seconds] - $start}] s"
+    puts "eco: the timing bound refused $refused candidates, and [dict size $unreachable] targets that no new net reaches in time"
+
+    # Twins that later substitutions put behind them are no longer shared, so
+    # each substitution is estimated again with the final sharing.
+    set over 0
+    dict for {target substitution} $substituted {
+        set estimates [dict create]
+        set limit [deadline $target]
+        if {$limit eq ""} continue
+        set reached [reach_time $target $substitution {}]
+        if {$reached > $limit} {
+            puts [format "eco: %s reaches its target at %.1f ps against %.1f ps with the final sharing" $target $reached $limit]
+            incr over
+        }
+    }
+    puts "eco: $over substitutions over the bound with the final sharing"
     return $substituted
+}
+
+# Estimated arrival at a substituted net's loads: the latest source through
+# its added gates, and for a combining gate the net's own arrival through it.
+proc eco::reach_time {target substitution exclude} {
+    variable stage
+    lassign $substitution sources inverted operation
+    set reached [expr {$operation eq "replace" ? 0.0 : [window_arrival $target] + $stage}]
+    foreach source $sources flip $inverted {
+        set gates [expr {$flip && $operation ni {replace xor} ? 2 : 1}]
+        set reached [expr {max($reached, [estimate $source $exclude] + $gates * $stage)}]
+    }
+    return $reached
 }
 
 proc eco::inverter_cost {net inverted} {

@@ -71,7 +71,94 @@ set pairs [eco::match_flops $old $new $old_keys $new_keys]
 lassign [eco::changes $old $new $pairs $old_sources $new_sources] changed added removed
 puts "eco: [llength $changed] endpoints differ, [llength $added] flops added, [llength $removed] flops removed"
 lap "comparison"
-set substitutions [eco::rectify $old $new $pairs $changed 3600]
+# Timing windows of the routed nets at SS on the functional constraints: the
+# worst arrival at each driver, and the required time that its worst setup
+# slack leaves. The substitution search reads them from dicts, since a timing
+# query per candidate was far too slow (19 substitutions in 13 minutes).
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
+set ::clock_tree_built 1
+read_sdc constraints/nqe_func.sdc
+set_propagated_clock [all_clocks]
+if {[eco::routed $block]} {
+    if {![file exists $::env(ECO_INPUT_SPEF)]} {
+        error "eco: no SPEF $::env(ECO_INPUT_SPEF) for the routed database"
+    }
+    read_spef $::env(ECO_INPUT_SPEF)
+    puts "eco: timing windows on $::env(ECO_INPUT_SPEF)"
+} else {
+    estimate_parasitics -placement
+    puts "eco: timing windows on the placement estimate"
+}
+puts [format "eco: setup %.1f ps, TNS %.1f ps at SS before the patch" [worst_slack -max] [total_negative_slack -max]]
+
+set odb_names {}
+foreach net [$block getNets] {
+    dict set odb_names [string map {\\ ""} [$net getName]] [$net getName]
+}
+set port_nets {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+        dict set port_nets [string map {\\ ""} [[$bterm getNet] getName]] 1
+    }
+}
+
+# Nets driven by a port take the latest arrival and the earliest required
+# time of their loads.
+set ::eco::arrival {}
+set ::eco::required {}
+foreach pin [get_pins -hierarchical *] {
+    set sta_net [$pin net]
+    if {$sta_net eq "NULL"} continue
+    set name [get_full_name $sta_net]
+    set driver [$pin is_driver]
+    if {!$driver && ![dict exists $port_nets $name]} continue
+    if {![dict exists $odb_names $name]} continue
+    set net [dict get $odb_names $name]
+    set rise [sta::pin_property $pin arrival_max_rise]
+    set fall [sta::pin_property $pin arrival_max_fall]
+    set slack [sta::pin_property $pin slack_max]
+    set times {}
+    foreach time [list $rise $fall] {
+        if {[string is double -strict $time] && abs($time) < 1e20} {
+            lappend times $time
+        }
+    }
+    if {![llength $times]} continue
+    set time [tcl::mathfunc::max {*}$times]
+    if {!$driver && [dict exists $::eco::arrival $net]} {
+        set time [expr {max($time, [dict get $::eco::arrival $net])}]
+    }
+    dict set ::eco::arrival $net $time
+    if {[string is double -strict $slack] && abs($slack) < 1e20} {
+        set due [expr {$time + $slack}]
+        if {!$driver && [dict exists $::eco::required $net]} {
+            set due [expr {min($due, [dict get $::eco::required $net])}]
+        }
+        dict set ::eco::required $net $due
+    }
+}
+
+# a new flop's output arrives at the median clock-to-Q arrival of the flops
+set flop_times {}
+dict for {name record} [dict get $old flops] {
+    foreach net [dict values [lindex $record 3]] {
+        if {[dict exists $::eco::arrival $net]} {
+            lappend flop_times [dict get $::eco::arrival $net]
+        }
+    }
+}
+if {![llength $flop_times]} {
+    error "eco: no arrival at any flop output"
+}
+set ::eco::clock_to_q [lindex [lsort -real $flop_times] [expr {[llength $flop_times] / 2}]]
+set ::eco::stage [expr {[info exists ::env(ECO_STAGE_PS)] ? $::env(ECO_STAGE_PS) : 30}]
+set ::eco::margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 40}]
+puts [format "eco: timing windows of %d nets, %d with a required time; clock to Q %.1f ps, %s ps a gate, %s ps margin" \
+    [dict size $::eco::arrival] [dict size $::eco::required] $::eco::clock_to_q $::eco::stage $::eco::margin]
+lap "timing windows"
+
+set substitutions [eco::rectify $old $new $pairs $changed $::env(ECO_SEARCH_SECONDS)]
 lap "substitution search"
 # Endpoints that an earlier attempt's check found wrong after a substitution
 # (flow/eco.mk lists them in 1_patch_copy.txt) get a copy of their cone.
@@ -247,18 +334,21 @@ foreach name $added {
 
 # A net of the routed database can serve for a net of the new netlist with
 # the same value, except after a substitution, where it would close a loop.
+# Of several, the earliest serves.
 # Nets that are almost always 0 or 1 are not shared, because two such
 # functions can agree on every random pattern and still differ.
 proc shared_net {net} {
     if {![info exists ::eco::new_value($net)] || ![eco::balanced $::eco::new_value($net)]} {
         return ""
     }
+    set earliest ""
     foreach twin [eco::twins_of $::eco::new_value($net)] {
-        if {![dict exists $::eco::downstream $twin] && [$::block findNet $twin] ne "NULL"} {
-            return $twin
+        if {[dict exists $::eco::downstream $twin] || [$::block findNet $twin] eq "NULL"} continue
+        if {$earliest eq "" || [eco::window_arrival $twin] < [eco::window_arrival $earliest]} {
+            set earliest $twin
         }
     }
-    return ""
+    return $earliest
 }
 
 # the net of the routed database that carries a net of the new netlist,

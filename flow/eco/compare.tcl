@@ -404,8 +404,8 @@ proc eco::deadline {net} {
 }
 
 # Arrival of a net of the patched netlist once realized: the routed net that
-# carries it (a port, a paired flop, a macro pin or the earliest twin outside
-# exclude), a new flop's typical clock-to-Q arrival, or else its latest input
+# carries it (a port, a paired flop, a macro pin or, as realize takes it, the
+# first twin outside exclude), a new flop's typical clock-to-Q arrival, or else its latest input
 # plus one stage for the copied gate.
 proc eco::estimate {root exclude {memo estimates}} {
     upvar #0 ::eco::$memo estimates
@@ -483,15 +483,12 @@ proc eco::carried_arrival {net exclude} {
     if {![info exists new_value($net)]} {
         return ""
     }
-    set earliest ""
     foreach twin [shareable $net] {
-        if {[dict exists $downstream $twin] || [dict exists $exclude $twin]} continue
-        set time [window_arrival $twin]
-        if {$earliest eq "" || $time < $earliest} {
-            set earliest $time
+        if {![dict exists $downstream $twin] && ![dict exists $exclude $twin]} {
+            return [window_arrival $twin]
         }
     }
-    return $earliest
+    return ""
 }
 
 # Whether a new net, through the given number of added gates, reaches the

@@ -334,21 +334,18 @@ foreach name $added {
 
 # A net of the routed database can serve for a net of the new netlist with
 # the same value, except after a substitution, where it would close a loop.
-# Of several, the earliest serves.
 # Nets that are almost always 0 or 1 are not shared, because two such
 # functions can agree on every random pattern and still differ.
 proc shared_net {net} {
     if {![info exists ::eco::new_value($net)] || ![eco::balanced $::eco::new_value($net)]} {
         return ""
     }
-    set earliest ""
     foreach twin [eco::twins_of $::eco::new_value($net)] {
-        if {[dict exists $::eco::downstream $twin] || [$::block findNet $twin] eq "NULL"} continue
-        if {$earliest eq "" || [eco::window_arrival $twin] < [eco::window_arrival $earliest]} {
-            set earliest $twin
+        if {![dict exists $::eco::downstream $twin] && [$::block findNet $twin] ne "NULL"} {
+            return $twin
         }
     }
-    return $earliest
+    return ""
 }
 
 # the net of the routed database that carries a net of the new netlist,

@@ -1,4 +1,7 @@
-include = "signoff/nqe.limits.toml"
+# The patch writes the frozen check's except list (its new flops and every
+# cell it removed) beside its database, since the removals follow from the
+# database and netlist that it starts from.
+include = ["signoff/nqe.limits.toml", "build/eco/results/1_patch_frozen.toml"]
 name = "nqe-eco"
 # make eco-rtl writes it beside the patched copy of the tree, with every path
 # counted from the project's root
@@ -15,15 +18,11 @@ odb = "$eco/results/6_final.odb"
 gds = "$eco/results/6_final.gds"
 
 # the frozen layout keeps its ports, pins, outline, placement and clock tree.
-# fill and decap give up their sites to the new cells, and the new flops hang
-# on existing clock leaves. the ECO flow sweeps the gates that the patch leaves
-# dead, and placement counts each removed cell, so their names join except
-# once that flow has run
+# except comes from the included list
 [frozen]
 start = "build/flow/results/asap7/nqe/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_coalescer.disabled*", "u_config.vector_*"]
-reason = "fill and decap make room for the new cells, and the coalescing-disable bits and their packet register are new flops"
+reason = "the coalescing-disable bits and their packet register are new flops on existing clock leaves, and the patch removes the gates that it leaves without loads"
 
 # changed instances are the cells that the frozen check counts as added,
 # removed, resized or moved, over the placed cells of the ECO layout, which

@@ -270,8 +270,207 @@ proc attach {iterm net} {
     dict set touched [$net getName] 1
 }
 
-# New flops take their scan twin and join the chain after the nearest flop of
-# the same clock source, on that flop's clock and scan enable nets.
+# Scan chains as stitched: from each scan_in port through SI pins and scan
+# buffers (hold buffers included) to its scan_out port. The hops of a net are
+# the pins on it that lead down the chain: an SI pin, or the input of a buffer
+# that carries the chain and nothing else.
+proc scan_hops {net} {
+    set hops {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend hops $iterm
+        } elseif {[regexp {^(BUF|HB)} $master] && [[$inst findITerm Y] getNet] ne "NULL" && [scan_only [[$inst findITerm Y] getNet]]} {
+            lappend hops $iterm
+        }
+    }
+    return $hops
+}
+
+proc scan_only {net} {
+    set loads 0
+    foreach bterm [$net getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} {
+            return 0
+        }
+        incr loads
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            incr loads
+        } elseif {[regexp {^(BUF|HB)} $master] && [[$inst findITerm Y] getNet] ne "NULL" && [scan_only [[$inst findITerm Y] getNet]]} {
+            incr loads
+        } else {
+            return 0
+        }
+    }
+    return [expr {$loads > 0}]
+}
+
+proc scan_chains {} {
+    global block
+    set chains {}
+    for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set flops {}
+        while 1 {
+            set next {}
+            set stack [list $net]
+            while {[llength $stack]} {
+                set current [lindex $stack end]
+                set stack [lrange $stack 0 end-1]
+                foreach bterm [$current getBTerms] {
+                    if {[string match scan_out* [$bterm getName]]} {
+                        lappend next port
+                    }
+                }
+                foreach iterm [$current getITerms] {
+                    if {[$iterm getIoType] ne "INPUT"} continue
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                        lappend next $inst
+                    } elseif {[regexp {^(BUF|HB)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+                        lappend stack [[$inst findITerm Y] getNet]
+                    }
+                }
+            }
+            if {[llength $next] != 1} {
+                error "eco: scan chain $chain forks or breaks after [llength $flops] flops"
+            }
+            if {$next eq "port"} break
+            lappend flops $next
+            if {[llength $flops] > 5000 || [[$next findITerm QN] getNet] eq "NULL"} {
+                error "eco: scan chain $chain does not reach its scan_out port"
+            }
+            set net [[$next findITerm QN] getNet]
+        }
+        lappend chains $flops
+    }
+    if {![llength $chains]} {
+        error "eco: no scan_in port"
+    }
+    return $chains
+}
+
+proc distance_to_room {x y} {
+    global room_x room_y
+    return [expr {abs($x - $room_x) + abs($y - $room_y)}]
+}
+
+set room_x [expr {($room_left + $room_right) / 2}]
+set room_y [expr {($room_bottom + $room_top) / 2}]
+
+# Chain lengths count the flops that the patch removes. Each new flop goes to
+# the shortest chain at that point, so that the chains stay within one flop.
+set chains [scan_chains]
+set removed_names {}
+foreach name $removed {
+    dict set removed_names $name 1
+}
+set lengths {}
+set chain_of {}
+set index 0
+foreach flops $chains {
+    set count 0
+    foreach inst $flops {
+        set name [string map {\\ ""} [$inst getName]]
+        dict set chain_of $name $index
+        if {![dict exists $removed_names $name]} {
+            incr count
+        }
+    }
+    lappend lengths $count
+    incr index
+}
+puts "eco: scan chains before the patch: [lmap flops $chains {llength $flops}] flops"
+
+# the flop of each chain nearest the room whose scan output can take a new flop
+set anchors {}
+foreach flops $chains {
+    set ranked {}
+    foreach inst $flops {
+        if {[dict exists $removed_names [string map {\\ ""} [$inst getName]]]} continue
+        lassign [$inst getLocation] x y
+        lappend ranked [list [distance_to_room $x $y] $inst]
+    }
+    set anchor ""
+    foreach entry [lsort -integer -index 0 $ranked] {
+        if {[llength [scan_hops [[[lindex $entry 1] findITerm QN] getNet]]] == 1} {
+            set anchor [lindex $entry 1]
+            break
+        }
+    }
+    if {$anchor eq ""} {
+        error "eco: no flop of scan chain [llength $anchors] can take a new flop"
+    }
+    lappend anchors $anchor
+}
+
+# Clock leaves: the nets that drive clock pins of flops, by clock source, with
+# their pin count and the distance of their driver from the room.
+set leaves {}
+dict for {old_name old_source} $old_clocks {
+    set net [[[dict get $instances $old_name] findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $leaves $old_source [$net getName]]} continue
+    set place ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set place [[$iterm getInst] getLocation]
+        }
+    }
+    if {$place eq ""} {
+        set place [[dict get $instances $old_name] getLocation]
+    }
+    dict set leaves $old_source [$net getName] [list [llength [$net getITerms]] [distance_to_room {*}$place]]
+}
+
+# New flops of a clock source spread over its leaves nearest the room, as
+# many leaves as there are new flops, at most two on a leaf, the leaf with
+# the fewest pins first. A leaf that drives all of them was 161.6 ps of
+# clock slew at TT (r19).
+set flops_by_source {}
+foreach name $added {
+    set source [eco::clock_source $new $new_sources [lindex [dict get $new flops $name] 1]]
+    dict lappend flops_by_source $source $name
+}
+set leaf_of {}
+dict for {source names} $flops_by_source {
+    if {![dict exists $leaves $source]} {
+        error "eco: no flop of the routed database has the clock source $source of [lindex $names 0]"
+    }
+    set nearest [lrange [lsort -real -index 2 [lmap {leaf record} [dict get $leaves $source] { list $leaf {*}$record }]] 0 [expr {max(2, [llength $names]) - 1}]]
+    if {2 * [llength $nearest] < [llength $names]} {
+        error "eco: [llength $names] new flops on $source, which has only [llength $nearest] clock leaves"
+    }
+    set taken {}
+    foreach name $names {
+        set best ""
+        foreach entry $nearest {
+            lassign $entry leaf pins distance
+            set count [expr {[dict exists $taken $leaf] ? [dict get $taken $leaf] : 0}]
+            if {$count >= 2} continue
+            set load [expr {$pins + $count}]
+            if {$best eq "" || $load < [lindex $best 1]} {
+                set best [list $leaf $load]
+            }
+        }
+        dict incr taken [lindex $best 0]
+        dict set leaf_of $name [lindex $best 0]
+    }
+    dict for {leaf count} $taken {
+        set record [dict get $leaves $source $leaf]
+        puts [format "eco: clock leaf %s (%d pins, %.1f um from the room) takes %d new flops" \
+            $leaf [lindex $record 0] [expr {double([lindex $record 1]) / $dbu}] $count]
+    }
+}
+
+# new flops with their scan twin, inserted after the anchor of the shortest chain
 set flop_outputs {}
 dict for {name record} [dict get $new flops] {
     dict for {pin net} [lindex $record 3] {
@@ -285,26 +484,8 @@ dict for {name record} [dict get $new blocks] {
     }
 }
 set new_flops {}
-set room_x [expr {($room_left + $room_right) / 2}]
-set room_y [expr {($room_bottom + $room_top) / 2}]
 foreach name $added {
     lassign [dict get $new flops $name] master clock ends outs
-    set source [eco::clock_source $new $new_sources $clock]
-    set neighbour ""
-    set best 0
-    dict for {old_name old_source} $old_clocks {
-        if {$old_source ne $source} continue
-        lassign [[dict get $instances $old_name] getLocation] x y
-        set distance [expr {abs($x - $room_x) + abs($y - $room_y)}]
-        if {$neighbour eq "" || $distance < $best} {
-            set neighbour $old_name
-            set best $distance
-        }
-    }
-    if {$neighbour eq ""} {
-        error "eco: no flop of the routed database has the clock source $source of $name"
-    }
-    set neighbour [dict get $instances $neighbour]
     if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} $master -> drive vt]} {
         set master SDFHx${drive}_ASAP7_75t_$vt
     }
@@ -315,20 +496,25 @@ foreach name $added {
         set inst_name eco$name
     }
     set inst [new_instance $master $inst_name]
-    attach [$inst findITerm CLK] [[$neighbour findITerm CLK] getNet]
+    attach [$inst findITerm CLK] [$block findNet [dict get $leaf_of $name]]
     foreach pin [dict keys $outs] {
         attach [$inst findITerm $pin] [new_net]
     }
-    if {[$inst findITerm SI] ne "NULL"} {
-        set chain [[$neighbour findITerm QN] getNet]
-        foreach iterm [$chain getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                attach $iterm [[$inst findITerm QN] getNet]
-            }
-        }
-        attach [$inst findITerm SI] $chain
-        attach [$inst findITerm SE] [[$neighbour findITerm SE] getNet]
+    if {[$inst findITerm SI] eq "NULL"} {
+        error "eco: new flop $name ($master) has no scan input"
     }
+    if {[[$inst findITerm QN] getNet] eq "NULL"} {
+        attach [$inst findITerm QN] [new_net]
+    }
+    set chain [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
+    set anchor [lindex $anchors $chain]
+    set output [[$anchor findITerm QN] getNet]
+    foreach iterm [scan_hops $output] {
+        attach $iterm [[$inst findITerm QN] getNet]
+    }
+    attach [$inst findITerm SI] $output
+    attach [$inst findITerm SE] [[$anchor findITerm SE] getNet]
+    lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
     dict set new_flops $name $inst
 }
 
@@ -486,17 +672,16 @@ foreach change $remaining {
     }
 }
 
-# Removed flops leave the chain: the next flop's scan input takes this one's.
+# Removed flops leave the chain: what follows one on the chain takes its scan input.
 set deleted 0
+set deleted_names {}
 foreach name $removed {
     set inst [dict get $instances $name]
     set output [[$inst findITerm QN] getNet]
     set input [expr {[$inst findITerm SI] eq "NULL" ? "NULL" : [[$inst findITerm SI] getNet]}]
-    if {$output ne "NULL"} {
-        foreach iterm [$output getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI" && $input ne "NULL"} {
-                attach $iterm $input
-            }
+    if {$output ne "NULL" && $input ne "NULL"} {
+        foreach iterm [scan_hops $output] {
+            attach $iterm $input
         }
     }
     foreach iterm [$inst getITerms] {
@@ -505,6 +690,7 @@ foreach name $removed {
             dict set orphaned [$net getName] 1
         }
     }
+    lappend deleted_names $name
     odb::dbInst_destroy $inst
     incr deleted
 }
@@ -547,6 +733,12 @@ while {[llength $work]} {
                 lappend work [$input getName]
             }
         }
+        # a copy that ends up without loads goes too, but was never in the start database
+        if {$inst in $created} {
+            set created [lsearch -all -inline -not -exact $created $inst]
+        } else {
+            lappend deleted_names [string map {\\ ""} [$inst getName]]
+        }
         odb::dbInst_destroy $inst
         incr deleted
     }
@@ -558,6 +750,28 @@ while {[llength $work]} {
 puts "eco: [llength $created] cells added ($flop_cells for the new flops, $substitution_cells for substitutions,\
     [expr {[llength $created] - $flop_cells - $substitution_cells}] for [llength $remaining] copied endpoints), $deleted cells removed"
 lap "netlist edit"
+
+set lengths [lmap flops [scan_chains] {llength $flops}]
+puts "eco: scan chains after the patch: $lengths flops"
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    error "eco: scan chains differ by more than one flop"
+}
+
+# The ECO's sign-off includes this list: its frozen check counts every removed
+# cell, and every added flop on the clock tree, unless named.
+set file [open $results/1_patch_frozen.toml w]
+puts $file "# written by flow/eco/patch.tcl for [file tail $::env(ECO_ODB)]: the new flops and the cells that the patch removed"
+puts $file "\[frozen\]"
+puts $file "except = \["
+foreach inst [dict values $new_flops] {
+    puts $file "    \"[string map {\\ ""} [$inst getName]]\","
+}
+foreach name $deleted_names {
+    puts $file "    \"$name\","
+}
+puts $file "\]"
+close $file
+puts "eco: [dict size $new_flops] new flops and [llength $deleted_names] removed cells listed in 1_patch_frozen.toml"
 
 # New cells are spread over the room and legalized there, with every other
 # cell locked, so that nothing else moves.

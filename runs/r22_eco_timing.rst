@@ -59,9 +59,14 @@ estimate at SS.
 The six endpoints were coalescer timer bits (``u_coalescer.vector[6].timer[3]``
 and others). The make rule ran the patch again with their cones copied, and
 the check then found ten timer bits wrong, the first six among them, so no
-``1_patch.odb`` was written. In both attempts the patch shared the earliest
-of several twins of a net, which commit b6d3922 withdrew. Whether that
-choice was the cause was not settled.
+``1_patch.odb`` was written. Both attempts shared the earliest of several
+twins of a net, which commit b6d3922 withdrew. A last run with the first
+twin and a 420 s search mended no endpoint before its limit, copied all 779
+(4.41%, 2,648 added and 1,451 removed, each removed cell in the except
+list), and its check still found 13 timer bits wrong. The twin choice is
+therefore not the cause. The likely cause is a shared net that agrees with
+a timer net on every pattern of the search but not on fresh ones, which was
+not traced.
 
 .. list-table::
    :header-rows: 1

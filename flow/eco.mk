@@ -3,16 +3,19 @@ ECO_BUILD ?= build/eco
 ECO_SRC ?= $(ECO_BUILD)/src
 ECO_ODB ?= build/flow/results/asap7/nqe/base/6_final.odb
 ECO_FROZEN_NETLIST ?= $(dir $(ECO_ODB))1_2_yosys.v
-ECO_THREADS ?= 4
+ECO_THREADS ?= 8
 # the guarded detailed route starts only above this much available memory
 ECO_ROUTE_MEMORY_GB ?= 25
 # 0 leaves the patched nets without a global route, for a database that has none
 ECO_GLOBAL_ROUTE ?= 1
 # the random patterns of the comparison repeat for the same seed
 ECO_SEED ?= 1
-# The substitution search admits a source whose estimated arrival, plus one
-# gate stage for each gate added, meets the target's required time at SS less
-# the margin. A copied gate also counts one stage.
+# With the timing bound on, the substitution search admits a source whose
+# estimated arrival, plus one gate stage for each gate added, meets the
+# target's required time at SS less the margin. A copied gate also counts one
+# stage. It is off, because on 4_cts.odb it mended 85 of 779 endpoints in
+# 600 s and the copies took the change to 4.24% of cells (r22).
+ECO_TIMING_BOUND ?= 0
 ECO_STAGE_PS ?= 30
 ECO_SETUP_MARGIN_PS ?= 40
 # endpoints that the search has not mended by then get their cones copied
@@ -35,7 +38,7 @@ eco_libs_ff = $(call flow_variable,FAST_LIB_FILES)
 ECO_ENV = ECO_ODB=$(ECO_ODB) ECO_NETLIST=$(ECO_NETLIST) ECO_FROZEN_NETLIST=$(ECO_FROZEN_NETLIST) \
 	ECO_FROZEN_SRC=rtl ECO_SRC=$(ECO_SRC) ECO_RESULTS=$(ECO_RESULTS) ECO_THREADS=$(ECO_THREADS) \
 	ECO_ROUTE_MEMORY_GB=$(ECO_ROUTE_MEMORY_GB) ECO_GLOBAL_ROUTE=$(ECO_GLOBAL_ROUTE) PLATFORM_DIR=$(ECO_PLATFORM) \
-	ECO_SEED=$(ECO_SEED) ECO_STAGE_PS=$(ECO_STAGE_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
+	ECO_SEED=$(ECO_SEED) ECO_TIMING_BOUND=$(ECO_TIMING_BOUND) ECO_STAGE_PS=$(ECO_STAGE_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
 	ECO_SEARCH_SECONDS=$(ECO_SEARCH_SECONDS) \
 	ECO_INPUT_SPEF=$(ECO_BUILD)/work/input_ss.spef
 ECO_OUTPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds \

@@ -397,7 +397,8 @@ proc eco::window_arrival {net} {
 proc eco::deadline {net} {
     variable required
     variable margin
-    if {![dict exists $required $net]} {
+    variable bound
+    if {!$bound || ![dict exists $required $net]} {
         return ""
     }
     return [expr {[dict get $required $net] - $margin}]

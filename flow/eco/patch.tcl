@@ -154,6 +154,8 @@ if {![llength $flop_times]} {
 set ::eco::clock_to_q [lindex [lsort -real $flop_times] [expr {[llength $flop_times] / 2}]]
 set ::eco::stage [expr {[info exists ::env(ECO_STAGE_PS)] ? $::env(ECO_STAGE_PS) : 30}]
 set ::eco::margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 40}]
+set ::eco::bound [expr {[info exists ::env(ECO_TIMING_BOUND)] ? $::env(ECO_TIMING_BOUND) : 0}]
+puts "eco: timing bound [expr {$::eco::bound ? "on" : "off"}]"
 puts [format "eco: timing windows of %d nets, %d with a required time; clock to Q %.1f ps, %s ps a gate, %s ps margin" \
     [dict size $::eco::arrival] [dict size $::eco::required] $::eco::clock_to_q $::eco::stage $::eco::margin]
 lap "timing windows"

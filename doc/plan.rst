@@ -425,9 +425,14 @@ limits of the balance are set at SS on placement estimates, and a limit of
 after routing (r14). Larger gate sizes in the balance did not serve: each
 whole-stage trial loads the branches with the larger gates' clock inputs
 (5.9 fF for the ICGx8DC against 2.2 fF), and the latest leaf at the tree stage
-rose from 382.9 to 434.2 ps (r15). The post-route stage reads the slew at TT
+rose from 382.9 to 434.2 ps (r15). Each closure round reads the slew at TT
 on the extracted design instead and gives each leaf driver over 57 ps a
-larger cell, an ICGx8DC for a gate (``flow/post_route_clock.tcl``).
+larger cell, an ICGx8DC for a gate or a buffer two sizes up
+(``flow/post_route_clock.tcl``, ``flow/closure_repair.tcl``). A driver that
+is already the largest cell has its load split: a copy of it on the same
+inputs takes the half of its clock pins farther from it, along the longer
+side of their box, and is placed at their centre. After r20's two rounds, 20
+pins behind three such drivers read up to 62.9 ps.
 
 The trunk carries a rule of triple width and double spacing on M6 and M7.
 The tree stage estimates every clock wire on M5, where the rule is the

@@ -86,6 +86,11 @@ not traced.
      -
      -
      -
+   * - after, bound off (r22)
+     - -933.2
+     - -596,391
+     - -4.3
+     - 0.56% (507 added, 14 removed)
    * - after, bounded search (r22)
      - not measured
      - not measured
@@ -116,6 +121,25 @@ The scan and clock changes worked on this trial. The 45 new flops went to
 34 free clock leaves of 21 or 22 pins, 11 of which took two, and the chains
 ended at 985 and 986 flops. The generated except list passed
 ``signoff validate signoff/nqe_eco.toml``.
+
+Bound off
+---------
+
+The bound is therefore off by default (``ECO_TIMING_BOUND=0``). With it off
+and seed 1, the patch ran twice on the same copy of ``4_cts.odb`` and gave
+the same result both times: 80 substitutions mending all 779 endpoints in
+340 s, 507 cells added (283 for the 45 new flops and their inputs, 224 for
+the substitutions) and 14 removed, 0.56% of 92,954 cells, and a match with
+the patched netlist at the first check. The report of the patched database
+at SS on the placement estimate read setup -933.2 ps against -6.9 ps before,
+so the timing miss of r19 stands.
+
+.. code-block:: text
+
+   eco: 80 substitutions (or 57 and 15 replace 8) mend 779 of 779 changed endpoints, 1988 nets flipped, 80 trials, 340 s
+   eco: cells added 507, removed 14, resized 0, moved 0, of 92954 (0.56%)
+   eco: the patched database matches the patched netlist at every endpoint
+   eco: slack after ss setup -933.2 ps, TNS -596390.6 ps, hold -4.3 ps
 
 Not run
 -------

@@ -232,3 +232,13 @@ views are estimates.
      -
      -
      - :doc:`r20_closure_rounds`
+   * - r22
+     - coalescing-disable ECO patch on 4_cts.odb, timing bound on and off (no route)
+     - -933.2, bound off
+     - -596,391
+     - -4.3
+     -
+     -
+     - 92,954
+     -
+     - :doc:`r22_eco_timing`

@@ -4,8 +4,9 @@ export TMPDIR := /tmp
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/nqe.toml
 SIGNOFF_BUILD ?= build/signoff-runs
-# a whole run writes its figures to runs/signoff.csv
-SIGNOFF_FLAGS ?= --record
+# a whole run writes its figures to runs/signoff.csv and applies the release
+# bars, under which an open item fails
+SIGNOFF_FLAGS ?= --record --release
 PYTHON ?= python3
 
 .PHONY: all bench mutants coverage early ci signoff signoff-only eco-signoff model-test help

@@ -91,7 +91,9 @@ POST_ROUTE_TT = CORNERS=typ 'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_L
 # again only the nets whose pins changed (flow/closure_repair.tcl), until the
 # extraction shows no setup, hold, slew or capacitance miss and no clock pin
 # over the leaf limit, or CLOSURE_ROUNDS have run. Round N writes
-# 5_5_N_route.odb; the last becomes 5_route.odb.
+# 5_5_N_route.odb; the last becomes 5_route.odb. A round after the first that
+# fails leaves the last finished round's result, since r21's third round
+# stopped in setup repair on RSZ-0074 (a net whose global route missed pins).
 closure: $(FLOW_STAMPS)/closure.done
 CLOSURE_INPUT ?= 5_3_fillcell.odb
 CLOSURE_ROUNDS ?= 3
@@ -104,7 +106,11 @@ CLOSURE_ROUND_INPUT = $(if $(filter 1,$(CLOSURE_ROUND)),$(CLOSURE_INPUT),5_5_$(s
 $(FLOW_STAMPS)/closure.done: $(FLOW_STAMPS)/closure.hash $(FLOW_STAMPS)/route.done
 	@last=0; \
 	for round in $$(seq 1 $(CLOSURE_ROUNDS)); do \
-		$(MAKE) --no-print-directory closure-round CLOSURE_ROUND=$$round || exit 1; \
+		if ! $(MAKE) --no-print-directory closure-round CLOSURE_ROUND=$$round; then \
+			if [ $$round -eq 1 ]; then exit 1; fi; \
+			echo "closure: round $$round failed, the result of round $$last stands"; \
+			break; \
+		fi; \
 		if [ -e $(FLOW_RESULTS)/5_5_$${round}_clean ]; then break; fi; \
 		last=$$round; \
 	done; \

@@ -4,9 +4,9 @@ export TMPDIR := /tmp
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/nqe.toml
 SIGNOFF_BUILD ?= build/signoff-runs
-# a whole run writes its figures to runs/signoff.csv and applies the release
-# bars, under which an open item fails
-SIGNOFF_FLAGS ?= --record --release
+# a whole run writes its figures to runs/signoff.csv; a release run
+# (--release) compares its figures with that record, so it runs after it
+SIGNOFF_FLAGS ?= --record
 PYTHON ?= python3
 
 .PHONY: all bench mutants coverage early ci signoff signoff-only eco-signoff model-test help

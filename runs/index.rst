@@ -232,6 +232,16 @@ views are estimates.
      -
      -
      - :doc:`r20_closure_rounds`
+   * - r21
+     - whole flow from an empty build folder, two closure rounds, signed off (FAIL, 22 passed); ECO routed on it
+     - -37.9 (22 outputs; -950.0 after the ECO)
+     - -268
+     - +5.7
+     - 0
+     - 0 DRC, 8 M6 routing markers
+     - 93,811
+     - 27,979
+     - :doc:`r21_signoff_run`
    * - r22
      - coalescing-disable ECO patch on 4_cts.odb, timing bound on and off (no route)
      - -933.2, bound off

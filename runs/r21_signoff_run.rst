@@ -162,7 +162,8 @@ ECO on r21
 The ECO ran with the timing bound off, seed 1 and 8 route threads. Its
 reports extract each corner in a session of its own: setup at SS went from
 -37.9 ps before it to -950.0 ps after it (TNS -267.8 to -618,685.5 ps), and
-hold at SS from +26.1 to +17.1 ps. The substitutions still hang the
+hold at SS from +26.1 to +17.1 ps. At FF setup went from +82.1 to -32.8 ps
+and hold from +5.7 to +0.7 ps. The substitutions still hang the
 coalescer's counters on late nets, as in r19.
 
 .. code-block:: text
@@ -177,5 +178,6 @@ coalescer's counters on late nets, as in r19.
    eco: 0 router markers left
    eco: slack before ss setup -37.9 ps, TNS -267.8 ps, hold 26.1 ps
    eco: slack after ss setup -950.0 ps, TNS -618685.5 ps, hold 17.1 ps
+   eco: slack after ff setup -32.8 ps, TNS -3030.0 ps, hold 0.7 ps
 
 The 45 new flops went to 34 clock leaves, at most two on a leaf.

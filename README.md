@@ -83,7 +83,7 @@ Figures are r21's sign-off unless noted.
 - Data slew: 54 pins over 320 ps at SS (worst 384.7 ps at `_156010_/C`), 58 at FF. The second round's route left 54 pins over the limit
   by the flow's count, most of them loads of one net, and the third round's
   repair_design left them as they were before it stopped.
-- Routing rules (DRC passes): the check fails on 8 M6 spacing markers between signal wires and `nqe_clock_trunk_2_net`, because the trunk's rule keeps 64 nm of spacing at triple width where the deck asks 72 nm beside wires wider than 33 nm. The rule must be raised at the tree stage; the ECO's route already raises it.
+- Routing rules (DRC passes): the check fails on 8 M6 spacing markers between signal wires and `nqe_clock_trunk_2_net`, because the trunk's rule keeps 64 nm of spacing at triple width where the deck asks 72 nm beside wires wider than 33 nm. The tree stage now gives the rule triple spacing (96 nm), which no run has tried yet; the ECO's route raises it to 72 nm.
 - Clock insertion at SS, 434.9 ps against 350 ps (own check, r21), after
   six trees (r13); skew and the FF figures pass. The registers at the
   north-east corner lie 480 um from the clock pin.

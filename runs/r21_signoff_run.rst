@@ -181,3 +181,33 @@ coalescer's counters on late nets, as in r19.
    eco: slack after ff setup -32.8 ps, TNS -3030.0 ps, hold 0.7 ps
 
 The 45 new flops went to 34 clock leaves, at most two on a leaf.
+
+ECO sign-off
+------------
+
+``make eco-signoff`` ran ``signoff run signoff/nqe_eco.toml --record`` on
+the ECO database, then the project's layout checks on it.
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 571 s
+         fail slew/func/SS: 1085 pins over; worst u_coalescer.disabled[43]$_SDFF_PP0_/SE 0.6036 ns (at most 0.32), ...
+   FAIL  slack        38 of 42 items passed, 595 s
+         fail setup/func/SS: -0.95003 ns (at least 0), u_config.context_queue[3]$_DFFE_PP_/QN to u_coalescer.vector[37].count[3]$_SDFFE_PP0P_/D; 813 of 35005 endpoints miss, by 618.4 ns in all
+   PASS  frozen       7 of 7 items passed, 730 s
+   FAIL  equiv        5 of 6 items passed, 1478 s
+         fail registers: 51 of 15765 registers' next states differ from the synthesised netlist: u_coalescer.pending[28], u_coalescer.pending[30], u_coalescer.pending[31], u_coalescer.vector[28].count[0], u_coalescer.vector[28].count[1] and 46 more
+@ECOTAIL@
+
+The frozen check passes with the except list that the patch writes. The
+equivalence check fails where r19's passed: 51 coalescer registers
+(``pending[28]``, ``pending[30]``, ``pending[31]``, ``vector[28].count[0]``
+and others) take a next state that differs from the patched synthesis, although the patch's own check on fresh random patterns
+found every endpoint equal. The patch therefore shares or substitutes a net
+that agrees with the patched netlist on random patterns and differs on a
+rare one, which random patterns cannot prove; its check must become a
+formal one (or the shared nets must be proven) before the ECO can stand.
+The new flops' scan enable pins see 604 ps of slew at SS. Each takes the
+scan enable net of the flop it follows in its chain, and the likely cause,
+not yet traced, is that those nets now reach into the room. Setup fails at 813 endpoints by up to 950 ps, from the configuration
+context registers into the coalescer's counters, as in r19.

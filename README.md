@@ -26,7 +26,7 @@ stage ran two rounds of repair on the extracted route (its third stopped on
 RSZ-0074 and the second round's result stands). Every register-to-register path meets setup at SS, hold passes at every corner, clock slew at TT is 56.8 ps against 60 ps, DRC has no marker (one in r16), and IR drop (1.90%) and LVS pass. Setup misses by 37.9 ps at 22 of 1,257 outputs (`be_cmd_data`), 54 pins break the data slew limit, and the clock trunk's rule keeps 64 nm of spacing on M6 where the deck asks 72 nm.
 
 The coalescing-disable ECO ran on r21's routed database (run r21, ECO part):
-507 cells added and 14 removed, 0.56% of 93,832 against the 2% bound, a match with the patched netlist at the first check, new flops spread over 34 clock leaves and the 16 scan chains (985 or 986 flops), and a detailed route with no marker, but setup at SS of -950.0 ps after it (-37.9 ps before). Its substitutions still ignore arrival times, since the timing bound
+507 cells added and 14 removed, 0.56% of 93,832 against the 2% bound, a match with the patched netlist at the first check, new flops spread over 34 clock leaves and the 16 scan chains (985 or 986 flops), and a detailed route with no marker, but setup at SS of -950.0 ps after it (-37.9 ps before). Its sign-off failed: the frozen list, DRC, LVS and IR drop pass, but slack, 1,085 slew pins (worst at the new flops' scan enable) and equivalence fail, the last on 51 coalescer registers that the patch's own check on random patterns had found equal. Its substitutions still ignore arrival times, since the timing bound
 tried in r22 mended too few endpoints within the 2% bound. The hand-off views
 were built from r21's frozen database (`make views VIEWS_ODB=build/flow/results/asap7/nqe/base/6_final.odb`), since the ECO database was still routing. Release 1.0 is not cut: neither configuration is
 signed off, and `signoff run --release` was not run in r21.
@@ -90,7 +90,7 @@ Figures are r21's sign-off unless noted.
 - The third closure round stopped in setup repair on RSZ-0074 (a net whose
   global route reached 1 of its 5 pins). The stage now keeps the last
   finished round's result when a later round fails.
-- The coalescing-disable ECO: on r21 the patch changes 0.56% of the cells and routes with no marker, but its substitutions ignore arrival times (-933.2 ps of setup on 4_cts.odb's placement estimate, r22), and the timing bound tried in r22 mended 85 of 779 endpoints, so copies took the change to 4.24%. On r21 it read -950.0 ps of setup at SS after its route.
+- The coalescing-disable ECO: on r21 the patch changes 0.56% of the cells and routes with no marker, but its substitutions ignore arrival times (-933.2 ps of setup on 4_cts.odb's placement estimate, r22), and the timing bound tried in r22 mended 85 of 779 endpoints, so copies took the change to 4.24%. On r21 it read -950.0 ps of setup at SS after its route, and its sign-off found 51 coalescer registers not equivalent to the patched synthesis, which the patch's random-pattern check had passed; that check must become a formal one.
 - `signoff run --release` has not run on either configuration, and v1.0 is
   not tagged.
 - Stage times of r21 on this machine: synthesis to the first route 2 hours

@@ -197,7 +197,11 @@ the ECO database, then the project's layout checks on it.
    PASS  frozen       7 of 7 items passed, 730 s
    FAIL  equiv        5 of 6 items passed, 1478 s
          fail registers: 51 of 15765 registers' next states differ from the synthesised netlist: u_coalescer.pending[28], u_coalescer.pending[30], u_coalescer.pending[31], u_coalescer.vector[28].count[0], u_coalescer.vector[28].count[1] and 46 more
-@ECOTAIL@
+   FAIL  rtl          5 of 6 items passed, 1981 s
+         fail registers: 67 of 16099 registers' next states differ from the RTL: u_coalescer.pending[28], u_coalescer.pending[30], ...
+   FAIL  routing      5 of 7 items passed, 2056 s
+         fail rules/Metal_Spacing/M6: 21 in .../routing/violations.txt: _031034_ and nqe_clock_trunk_2_net at 89.769 97.664 um, ...
+         fail rules/Metal_Spacing/M7: 1 in .../routing/violations.txt: _075284_ and nqe_clock_trunk_2_net at 113.184 111.888 um
 
 The frozen check passes with the except list that the patch writes. The
 equivalence check fails where r19's passed: 51 coalescer registers
@@ -210,4 +214,9 @@ formal one (or the shared nets must be proven) before the ECO can stand.
 The new flops' scan enable pins see 604 ps of slew at SS. Each takes the
 scan enable net of the flop it follows in its chain, and the likely cause,
 not yet traced, is that those nets now reach into the room. Setup fails at 813 endpoints by up to 950 ps, from the configuration
-context registers into the coalescer's counters, as in r19.
+context registers into the coalescer's counters, as in r19. The ECO's
+route raised the trunk rule's spacing to 72 nm, yet the routing rules found
+21 M6 markers and one M7 marker beside the trunk's third stage (8 in the
+frozen design): raising the rule does not move wires that the router leaves
+in place, so the frozen flow must carry the wider spacing from the tree
+stage on.

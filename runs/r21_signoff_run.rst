@@ -202,8 +202,16 @@ the ECO database, then the project's layout checks on it.
    FAIL  routing      5 of 7 items passed, 2056 s
          fail rules/Metal_Spacing/M6: 21 in .../routing/violations.txt: _031034_ and nqe_clock_trunk_2_net at 89.769 97.664 um, ...
          fail rules/Metal_Spacing/M7: 1 in .../routing/violations.txt: _075284_ and nqe_clock_trunk_2_net at 113.184 111.888 um
+   FAIL  clocks       8 of 10 items passed, 2659 s
+         fail slew/func/TT: 65.7 ps (at most 60), u_coalescer.disabled[41]$_SDFF_PP0_/CLK; 24 of 15765 pins over
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF FAIL nqe-eco (not signed off): 22 passed; failed: equiv, rtl, routing, slack, clocks, electrical; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-The frozen check passes with the except list that the patch writes. The
+The frozen check and the 2% goal pass, the first with the except list that
+the patch writes. Clock slew at TT reads 65.7 ps on 24 pins at the new flops'
+leaves, although no leaf took more than two of them. The project's checks on
+the ECO database read SLVT 2.5% of 94,304 cells and clock insertion 436.1 ps
+at SS (fails, as in the frozen design) with 68.1 ps of skew. The
 equivalence check fails where r19's passed: 51 coalescer registers
 (``pending[28]``, ``pending[30]``, ``pending[31]``, ``vector[28].count[0]``
 and others) take a next state that differs from the patched synthesis, although the patch's own check on fresh random patterns

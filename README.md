@@ -26,7 +26,7 @@ stage ran two rounds of repair on the extracted route (its third stopped on
 RSZ-0074 and the second round's result stands). Every register-to-register path meets setup at SS, hold passes at every corner, clock slew at TT is 56.8 ps against 60 ps, DRC has no marker (one in r16), and IR drop (1.90%) and LVS pass. Setup misses by 37.9 ps at 22 of 1,257 outputs (`be_cmd_data`), 54 pins break the data slew limit, and the clock trunk's rule keeps 64 nm of spacing on M6 where the deck asks 72 nm.
 
 The coalescing-disable ECO ran on r21's routed database (run r21, ECO part):
-507 cells added and 14 removed, 0.56% of 93,832 against the 2% bound, a match with the patched netlist at the first check, new flops spread over 34 clock leaves and the 16 scan chains (985 or 986 flops), and a detailed route with no marker, but setup at SS of -950.0 ps after it (-37.9 ps before). Its sign-off failed: the frozen list, DRC, LVS and IR drop pass, but slack, 1,085 slew pins (worst at the new flops' scan enable), 22 routing markers beside the clock trunk, and equivalence with the patched synthesis and RTL fail, the last on 51 coalescer registers that the patch's own check on random patterns had found equal. Its substitutions still ignore arrival times, since the timing bound
+507 cells added and 14 removed, 0.56% of 93,832 against the 2% bound, a match with the patched netlist at the first check, new flops spread over 34 clock leaves and the 16 scan chains (985 or 986 flops), and a detailed route with no marker, but setup at SS of -950.0 ps after it (-37.9 ps before). Its sign-off failed (SIGNOFF FAIL, 22 passed): the frozen list, the 2% goal, DRC, LVS and IR drop pass, but slack, clock slew at the new flops' leaves (65.7 ps at TT), 1,085 slew pins (worst at the new flops' scan enable), 22 routing markers beside the clock trunk, and equivalence with the patched synthesis and RTL fail, the last on 51 coalescer registers that the patch's own check on random patterns had found equal. Its substitutions still ignore arrival times, since the timing bound
 tried in r22 mended too few endpoints within the 2% bound. The hand-off views
 were built from r21's frozen database (`make views VIEWS_ODB=build/flow/results/asap7/nqe/base/6_final.odb`), since the ECO database was still routing. Release 1.0 is not cut: neither configuration is
 signed off, and `signoff run --release` was not run in r21.

@@ -14,6 +14,7 @@ PYTHON ?= python3
 all: place
 
 include flow/flow.mk
+include flow/fix.mk
 -include model/model.mk
 -include scripts/checks.mk
 -include flow/views.mk

@@ -434,9 +434,11 @@ inputs takes the half of its clock pins farther from it, along the longer
 side of their box, and is placed at their centre. After r20's two rounds, 20
 pins behind three such drivers read up to 62.9 ps.
 
-The trunk carries a rule of triple width and triple spacing on M6 and M7.
+The trunk carries a rule of triple width and double spacing on M6 and M7.
 Double spacing (64 nm) lies below the 72 nm that the deck asks beside wires
-wider than 33 nm, and left 8 M6 markers beside the trunk in r21.
+wider than 33 nm, and left 8 M6 markers beside the trunk in r21, so the fix
+stage after the closure rounds (``flow/fix.tcl``) raises the rule's spacing
+to the deck's value and routes the trunk again.
 The tree stage estimates every clock wire on M5, where the rule is the
 default, so there the trunk reads about 50 ps a stage whatever its width on
 M6 and M7 (r15); r14's rule, double width on every layer, read 37 ps, but

@@ -1,0 +1,47 @@
+# Fix stage: a scripted ECO on the closed, routed database (flow/fix.tcl) for
+# the misses that the closure rounds leave, then a detailed route of the nets
+# it changed, with the same retry on DRT-1231 as a closure round. Its result
+# becomes 5_route.odb for the final stage.
+FIX_GROUP_LOADS ?= 24
+# 24 loads of r21's slew net spread over about 30 um each part
+FIX_BUFFER ?= BUFx12f_ASAP7_75t_SL
+STAGE_INPUTS_fix = flow/fix.mk flow/fix.tcl flow/ndr_spacing.tcl flow/post_route_common.tcl \
+	flow/post_route_droute.tcl flow/post_route_extract.tcl flow/post_route_clock.tcl
+
+.PHONY: fix
+fix: $(FLOW_STAMPS)/fix.done
+
+# the closure's result, kept apart since this stage writes 5_route.odb
+$(FLOW_RESULTS)/5_6_closed.odb: $(FLOW_STAMPS)/closure.done
+	cp $(FLOW_RESULTS)/5_route.odb $@
+
+$(FLOW_STAMPS)/fix.done: $(FLOW_STAMPS)/fix.hash $(FLOW_RESULTS)/5_6_closed.odb
+	rm -f $(FLOW_RESULTS)/5_6_route_pins.txt
+	$(POST_ROUTE_RUN) RUN_SCRIPT=$(abspath flow/fix.tcl) RUN_LOG_NAME_STEM=5_6_1_fix \
+		FIX_INPUT=5_6_closed.odb FIX_OUTPUT=5_6_fix.odb POST_ROUTE_SPEF=$(abspath $(FLOW_RESULTS))/5_5_closed.spef \
+		FIX_GROUP_LOADS=$(FIX_GROUP_LOADS) FIX_BUFFER=$(FIX_BUFFER) > /dev/null
+	grep "^fix:\|^post_route:" $(POST_ROUTE_LOGS)/5_6_1_fix.log
+	@for attempt in 1 2 3; do \
+		$(POST_ROUTE_RUN) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(abspath flow/post_route_droute.tcl) \
+			POST_ROUTE_REPAIRED=5_6_fix.odb POST_ROUTE_ROUTED=5_6_route.odb POST_ROUTE_PINS=5_6_route_pins.txt \
+			RUN_LOG_NAME_STEM=5_6_2_route_$$attempt > /dev/null; \
+		status=$$?; \
+		log=$(POST_ROUTE_LOGS)/5_6_2_route_$$attempt.log; \
+		grep "^post_route:" $$log; \
+		if [ $$status -eq 0 ] || ! grep -q "^post_route: retry after DRT-1231" $$log; then break; fi; \
+		sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log >> $(FLOW_RESULTS)/5_6_route_pins.txt; \
+		if [ ! -s $(FLOW_RESULTS)/5_6_route_pins.txt ]; then echo "post_route: DRT-1231 names no pin"; break; fi; \
+	done; \
+	exit $$status
+	$(POST_ROUTE_RUN) RUN_SCRIPT=$(abspath flow/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_6_3_extract \
+		POST_ROUTE_ODB=5_6_route.odb POST_ROUTE_SPEF=$(abspath $(FLOW_RESULTS))/5_6_fixed.spef \
+		POST_ROUTE_LABEL="after fix" > /dev/null
+	$(POST_ROUTE_RUN) $(POST_ROUTE_TT) RUN_SCRIPT=$(abspath flow/post_route_clock.tcl) RUN_LOG_NAME_STEM=5_6_3_clock \
+		POST_ROUTE_ODB=5_6_route.odb POST_ROUTE_SPEF=$(abspath $(FLOW_RESULTS))/5_6_fixed.spef \
+		POST_ROUTE_CLOCK_LEAVES=$(abspath $(FLOW_RESULTS))/5_6_clock_leaves.txt POST_ROUTE_LABEL="after fix" > /dev/null
+	grep -h "^post_route:" $(POST_ROUTE_LOGS)/5_6_3_*.log
+	cp $(FLOW_RESULTS)/5_6_route.odb $(FLOW_RESULTS)/5_route.odb
+	touch $@
+
+# the final stage finishes the fixed database
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/fix.done

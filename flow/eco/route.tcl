@@ -34,30 +34,8 @@ if {[file exists $retry]} {
     puts "eco: wires of $stripped nets on [llength $names] pins from the last attempt removed"
 }
 
-# A non-default rule keeps its own spacing, which may lie below what the
-# spacing table asks beside a wire of the rule's width. The clock trunk's
-# triple width on M6 and M7 kept 64 nm where the table asks 72 nm, and r19's
-# route left nine M6 spacing markers beside the trunk, so such spacings are
-# raised to the table's value for a long parallel run.
-set dbu [$block getDbUnitsPerMicron]
-set tech [[ord::get_db] getTech]
-foreach rule [concat [$block getNonDefaultRules] [$tech getNonDefaultRules]] {
-    foreach layer [$tech getLayers] {
-        if {[$layer getType] ne "ROUTING"} continue
-        set layer_rule [$rule getLayerRule $layer]
-        # a spacing of 0 leaves the layer's own rules in force
-        if {$layer_rule eq "NULL" || [$layer_rule getSpacing] == 0} continue
-        set width [$layer_rule getWidth]
-        set needed [$layer getSpacing $width]
-        if {[$layer hasV55SpacingRules]} {
-            set needed [expr {max($needed, [$layer findV55Spacing $width [expr {1000 * $dbu}]])}]
-        }
-        if {[$layer_rule getSpacing] < $needed} {
-            puts "eco: rule [$rule getName] on [$layer getName], width $width, spacing [$layer_rule getSpacing] raised to $needed"
-            $layer_rule setSpacing $needed
-        }
-    }
-}
+source [file join [file dirname [file normalize [info script]]] .. ndr_spacing.tcl]
+raise_ndr_spacing eco
 
 set_thread_count $::env(ECO_THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7

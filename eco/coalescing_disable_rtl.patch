@@ -33,7 +33,7 @@ index 00da1a7..6696851 100644
      .event_data         (event_data),
      .ret_evt_valid      (ret_evt_valid),
 diff --git a/rtl/nqe_coalescer.sv b/rtl/nqe_coalescer.sv
-index 0670d00..d4fcac8 100644
+index 0670d00..b970243 100644
 --- a/rtl/nqe_coalescer.sv
 +++ b/rtl/nqe_coalescer.sv
 @@ -19,6 +19,10 @@ module nqe_coalescer #(
@@ -47,7 +47,7 @@ index 0670d00..d4fcac8 100644
    output logic        message_valid,
    input  logic        message_ready,
    output logic [63:0] message_address,
-@@ -37,9 +41,13 @@ module nqe_coalescer #(
+@@ -37,6 +41,9 @@ module nqe_coalescer #(
    logic [QUEUE_PAIRS-1:0] mask_write;
    logic [QUEUE_PAIRS-1:0] selected;
    logic [QUEUE_PAIRS-1:0] returned;
@@ -57,28 +57,7 @@ index 0670d00..d4fcac8 100644
    logic [7:0]             count_of [QUEUE_PAIRS];
    logic [7:0]             counted_value;
    logic [7:0]             count_next;
-+  logic                   counted_disabled;
-   logic                   count_reached;
-   logic [GROUPS-1:0]      group_enable;
-   logic [GROUPS-1:0]      group_clock;
-@@ -99,23 +107,26 @@ module nqe_coalescer #(
- 
-   // count of the vector being counted
-   always_comb begin
--    counted_value = 8'd0;
-+    counted_value    = 8'd0;
-+    counted_disabled = 1'b0;
-     for (int v = 0; v < QUEUE_PAIRS; v++) begin
--      counted[v]    = sent_valid && sent_vector == 6'(v);
--      counted_value = counted_value | ({8{counted[v]}} & count_of[v]);
-+      counted[v]       = sent_valid && sent_vector == 6'(v);
-+      counted_value    = counted_value | ({8{counted[v]}} & count_of[v]);
-+      counted_disabled = counted_disabled | (counted[v] && disabled_now[v]);
-     end
-   end
- 
--  assign count_reached = sent_admin || counted_value >= threshold;
-+  assign count_reached = sent_admin || counted_disabled || counted_value >= threshold;
+@@ -110,12 +117,13 @@ module nqe_coalescer #(
    assign count_next    = counted_value + 8'd1;
  
    // counter and timer flops of two vectors share a gate, and every tick opens
@@ -95,7 +74,7 @@ index 0670d00..d4fcac8 100644
      end
  
      clock_gate u_clock_gate (
-@@ -130,9 +141,16 @@ module nqe_coalescer #(
+@@ -130,9 +138,17 @@ module nqe_coalescer #(
      logic [7:0] count;
      logic [7:0] timer;
      logic       expired;
@@ -109,11 +88,12 @@ index 0670d00..d4fcac8 100644
  
      assign expired      = tick && timer == 8'd1;
 -    assign interrupt[v] = (counted[v] && count_reached) || expired;
-+    assign interrupt[v] = (counted[v] && count_reached) || expired || flush;
++    // the bit joins each vector's own term, off the shared count compare
++    assign interrupt[v] = (counted[v] && (count_reached || disabled_now[v])) || expired || flush;
      assign count_of[v]  = count;
  
      // the timer starts on the first entry counted after a restart
-@@ -157,14 +175,16 @@ module nqe_coalescer #(
+@@ -157,14 +173,16 @@ module nqe_coalescer #(
      assign returned[v]   = fetched_drop && fetched_vector == 6'(v);
    end
  

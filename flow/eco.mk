@@ -20,6 +20,9 @@ ECO_STAGE_PS ?= 30
 ECO_SETUP_MARGIN_PS ?= 40
 # endpoints that the search has not mended by then get their cones copied
 ECO_SEARCH_SECONDS ?= 900
+# conflict limit of each node's proof in flow/eco/prove.tcl; an undecided
+# endpoint counts as differing and has its cone copied
+ECO_PROVE_CONFLICTS ?= 10000
 
 ECO_FLOW = $(ECO_BUILD)/flow
 ECO_RESULTS = $(ECO_BUILD)/results
@@ -39,7 +42,7 @@ ECO_ENV = ECO_ODB=$(ECO_ODB) ECO_NETLIST=$(ECO_NETLIST) ECO_FROZEN_NETLIST=$(ECO
 	ECO_FROZEN_SRC=rtl ECO_SRC=$(ECO_SRC) ECO_RESULTS=$(ECO_RESULTS) ECO_THREADS=$(ECO_THREADS) \
 	ECO_ROUTE_MEMORY_GB=$(ECO_ROUTE_MEMORY_GB) ECO_GLOBAL_ROUTE=$(ECO_GLOBAL_ROUTE) PLATFORM_DIR=$(ECO_PLATFORM) \
 	ECO_SEED=$(ECO_SEED) ECO_TIMING_BOUND=$(ECO_TIMING_BOUND) ECO_STAGE_PS=$(ECO_STAGE_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
-	ECO_SEARCH_SECONDS=$(ECO_SEARCH_SECONDS) \
+	ECO_SEARCH_SECONDS=$(ECO_SEARCH_SECONDS) ECO_PROVE_CONFLICTS=$(ECO_PROVE_CONFLICTS) \
 	ECO_INPUT_SPEF=$(ECO_BUILD)/work/input_ss.spef
 ECO_OUTPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds \
 	$(foreach corner,$(ECO_CORNERS),$(ECO_RESULTS)/6_final_$(corner).spef $(ECO_LOGS)/3_input_$(corner).log)
@@ -66,9 +69,9 @@ eco: eco-synth
 # their cones copied. The report of the input at SS comes first, since its
 # SPEF gives the search its timing windows on a routed database.
 $(ECO_RESULTS)/1_patch.odb: $(ECO_FLOW)/stamps/synth.done $(ECO_ODB) $(ECO_LOGS)/3_input_ss.log \
-		flow/eco/netlist.tcl flow/eco/compare.tcl flow/eco/patch.tcl constraints/nqe_func.sdc flow/layer_rc.tcl
+		flow/eco/netlist.tcl flow/eco/compare.tcl flow/eco/prove.tcl flow/eco/patch.tcl constraints/nqe_func.sdc flow/layer_rc.tcl
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	rm -f $(ECO_RESULTS)/1_patch_copy.txt
+	rm -f $(ECO_RESULTS)/1_patch_copy.txt $(ECO_RESULTS)/1_patch_unshared.txt
 	@for attempt in 1 2 3; do \
 		log=$(ECO_LOGS)/1_patch_$$attempt.log; \
 		$(ECO_ENV) ECO_LIBS='$(eco_libs_ss)' $(ECO_OPENROAD) flow/eco/patch.tcl > $$log 2>&1; \
@@ -83,7 +86,7 @@ $(ECO_RESULTS)/1_patch.odb: $(ECO_FLOW)/stamps/synth.done $(ECO_ODB) $(ECO_LOGS)
 # Detailed route, fill and supplies. A route that stops on DRT-1231 exits
 # with status 3; the pins that its log names go to 2_route_pins.txt, and the
 # route runs again with their nets stripped.
-$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def &: $(ECO_RESULTS)/1_patch.odb flow/eco/route.tcl
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def &: $(ECO_RESULTS)/1_patch.odb flow/eco/route.tcl flow/ndr_spacing.tcl
 	rm -f $(ECO_RESULTS)/2_route_pins.txt
 	@for attempt in 1 2 3; do \
 		log=$(ECO_LOGS)/2_route_$$attempt.log; \

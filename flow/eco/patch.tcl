@@ -1,5 +1,6 @@
 source flow/eco/netlist.tcl
 source flow/eco/compare.tcl
+source flow/eco/prove.tcl
 
 proc lap {step} {
     global lap_start
@@ -529,6 +530,7 @@ proc shared_net {net} {
         return ""
     }
     foreach twin [eco::twins_of $::eco::new_value($net)] {
+        if {[dict exists $::unshared [list $net $twin]]} continue
         if {![dict exists $::eco::downstream $twin] && [$::block findNet $twin] ne "NULL"} {
             return $twin
         }
@@ -558,6 +560,7 @@ proc realize {net} {
         set result [[[dict get $instances $name] findITerm $pin] getNet]
     } elseif {[set twin [shared_net $net]] ne ""} {
         set result [$block findNet $twin]
+        dict set ::shares $net $twin
     } elseif {[dict exists [dict get $new gates] $net]} {
         lassign [dict get [dict get $new gates] $net] master pin inputs name
         if {![dict exists $gate_copies $name]} {
@@ -581,6 +584,21 @@ proc realize {net} {
 }
 set gate_copies {}
 set realized {}
+# Routed nets that serve for a net of the patched netlist, proven with the
+# endpoints. A pair that an earlier attempt's proof found different
+# (1_patch_unshared.txt) is not shared again.
+set shares {}
+set unshared {}
+if {[file exists $results/1_patch_unshared.txt]} {
+    set file [open $results/1_patch_unshared.txt]
+    foreach line [split [string trim [read $file]] \n] {
+        if {[llength $line]} {
+            dict set unshared $line 1
+        }
+    }
+    close $file
+    puts "eco: [dict size $unshared] shared nets barred after an earlier proof"
+}
 
 # Loads of the substituted nets are taken before any copy is made, since a
 # copy may read a substituted net where it carries the value it had. Clock and
@@ -883,7 +901,36 @@ if {[llength $left] || [llength $extra] || [llength $missing]} {
     }
     error "eco: [llength $extra] flops only in the database, [llength $missing] only in the netlist"
 }
-puts "eco: the patched database matches the patched netlist at every endpoint"
+puts "eco: the patched database matches the patched netlist at every endpoint on fresh patterns"
 lap "check"
+
+# The same formally (flow/eco/prove.tcl). Endpoints not proven equal get
+# their cones copied in the next attempt (exit status 3), and shared nets
+# not proven equal to the net they serve for are barred from sharing.
+set extra {}
+dict for {net twin} $shares {
+    lappend extra [list [list $net $twin] $twin $net]
+}
+set differs [eco::prove $patched $new $verify_pairs $results/prove $::env(ECO_PROVE_CONFLICTS) $extra]
+set endpoints_left [lsearch -all -inline -not -index 0 $differs share]
+set shares_left [lsearch -all -inline -index 0 $differs share]
+lap "proof"
+if {[llength $endpoints_left]} {
+    set file [open $results/1_patch_differs.txt w]
+    foreach change $endpoints_left {
+        puts "eco: not proven at $change"
+        puts $file [lrange $change 0 2]
+    }
+    close $file
+    set file [open $results/1_patch_unshared.txt a]
+    foreach change $shares_left {
+        puts "eco: shared net not proven: [lindex $change 1]"
+        puts $file [lindex $change 1]
+    }
+    close $file
+    puts "eco: the patched database is not proven equal to the patched netlist at [llength $endpoints_left] endpoints"
+    exit 3
+}
+puts "eco: the patched database is proven equal to the patched netlist at every endpoint"
 
 write_db $results/1_patch.odb

@@ -18,8 +18,11 @@ ECO_SEED ?= 1
 ECO_TIMING_BOUND ?= 0
 ECO_STAGE_PS ?= 30
 ECO_SETUP_MARGIN_PS ?= 40
-# endpoints that the search has not mended by then get their cones copied
-ECO_SEARCH_SECONDS ?= 900
+# Endpoints that the search has not mended after this many flipped nets get
+# their cones copied. A bound in seconds ended r24's search at 13
+# substitutions on a busy machine where it had reached 79 on an idle one;
+# that search mended all 779 endpoints after 2,363 flips (722 s).
+ECO_SEARCH_FLIPS ?= 4000
 # conflict limit of each node's proof in flow/eco/prove.tcl; an undecided
 # endpoint counts as differing and has its cone copied
 ECO_PROVE_CONFLICTS ?= 10000
@@ -42,7 +45,7 @@ ECO_ENV = ECO_ODB=$(ECO_ODB) ECO_NETLIST=$(ECO_NETLIST) ECO_FROZEN_NETLIST=$(ECO
 	ECO_FROZEN_SRC=rtl ECO_SRC=$(ECO_SRC) ECO_RESULTS=$(ECO_RESULTS) ECO_THREADS=$(ECO_THREADS) \
 	ECO_ROUTE_MEMORY_GB=$(ECO_ROUTE_MEMORY_GB) ECO_GLOBAL_ROUTE=$(ECO_GLOBAL_ROUTE) PLATFORM_DIR=$(ECO_PLATFORM) \
 	ECO_SEED=$(ECO_SEED) ECO_TIMING_BOUND=$(ECO_TIMING_BOUND) ECO_STAGE_PS=$(ECO_STAGE_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
-	ECO_SEARCH_SECONDS=$(ECO_SEARCH_SECONDS) ECO_PROVE_CONFLICTS=$(ECO_PROVE_CONFLICTS) \
+	ECO_SEARCH_FLIPS=$(ECO_SEARCH_FLIPS) ECO_PROVE_CONFLICTS=$(ECO_PROVE_CONFLICTS) \
 	ECO_INPUT_SPEF=$(ECO_BUILD)/work/input_ss.spef
 ECO_OUTPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds \
 	$(foreach corner,$(ECO_CORNERS),$(ECO_RESULTS)/6_final_$(corner).spef $(ECO_LOGS)/3_input_$(corner).log)

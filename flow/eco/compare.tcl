@@ -511,11 +511,12 @@ proc eco::in_time {net gates limit exclude {memo estimates}} {
 # and those where it must keep its value to spoil none. A net of the patched
 # netlist that gives those changes, taken as it is or through an XOR, or a
 # few of them ORed or ANDed with the routed net, is then substituted, the
-# cheapest first, and the search stops after the given seconds. Returns the
+# cheapest first, and the search stops after the given number of flipped
+# nets, so that it ends at the same point however busy the machine. Returns the
 # substitutions as routed net -> {new nets, inverted, operation}, and leaves
 # in eco::downstream every net after them, which the patch must not share,
 # and in eco::mended the endpoints they mend.
-proc eco::rectify {old new pairs changed seconds} {
+proc eco::rectify {old new pairs changed flip_limit} {
     upvar #0 ::eco::old_value old_value ::eco::new_value new_value
     variable old_order
     variable substituted [dict create]
@@ -634,7 +635,7 @@ proc eco::rectify {old new pairs changed seconds} {
     foreach least {64 16 4 1} {
         foreach entry $targets {
             set target [lindex $entry 0]
-            if {[dict size $mended] == [dict size $wanted] || [clock seconds] - $start > $seconds} break
+            if {[dict size $mended] == [dict size $wanted] || $flips >= $flip_limit} break
             if {[dict exists $substituted $target]} continue
             if {[dict exists $served $target] && [dict get $served $target] < $least} continue
             # Until a substitution is accepted, a target that reached its

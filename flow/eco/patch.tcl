@@ -161,7 +161,7 @@ puts [format "eco: timing windows of %d nets, %d with a required time; clock to 
     [dict size $::eco::arrival] [dict size $::eco::required] $::eco::clock_to_q $::eco::stage $::eco::margin]
 lap "timing windows"
 
-set substitutions [eco::rectify $old $new $pairs $changed $::env(ECO_SEARCH_SECONDS)]
+set substitutions [eco::rectify $old $new $pairs $changed $::env(ECO_SEARCH_FLIPS)]
 lap "substitution search"
 # Endpoints that an earlier attempt's check found wrong after a substitution
 # (flow/eco.mk lists them in 1_patch_copy.txt) get a copy of their cone.
@@ -929,6 +929,8 @@ if {[llength $endpoints_left]} {
     }
     close $file
     puts "eco: the patched database is not proven equal to the patched netlist at [llength $endpoints_left] endpoints"
+    # kept to read the proof's counterexamples against
+    write_db $results/1_patch_unproven.odb
     exit 3
 }
 puts "eco: the patched database is proven equal to the patched netlist at every endpoint"

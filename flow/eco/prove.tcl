@@ -126,6 +126,19 @@ proc eco::prove {old new pairs work conflicts {extra {}}} {
     set body [open $work/miter_body.v w]
     set old_names [prove_netlist $body $old o $old_keys]
     set new_names [prove_netlist $body $new n $new_keys]
+    # the miter's names of both netlists' nets and of the inputs, to read a
+    # counterexample
+    set names [open $work/names.txt w]
+    dict for {net name} $old_names {
+        puts $names "o $name $net"
+    }
+    dict for {net name} $new_names {
+        puts $names "n $name $net"
+    }
+    dict for {key name} $prove_inputs {
+        puts $names "i $name $key"
+    }
+    close $names
 
     # endpoint pairs, as eco::changes takes them
     set endpoints {}
@@ -162,13 +175,16 @@ proc eco::prove {old new pairs work conflicts {extra {}}} {
     # unless it differs on every pattern; a proven output reduces to guard.
     set guard [prove_input guard]
     set index 0
+    set listing [open $work/outputs.txt w]
     foreach side $sides {
+        puts $listing "[format d%07d $index] [lindex $endpoints $index]"
         lassign $side before after
         set left [expr {[dict exists $old_names $before] ? [dict get $old_names $before] : "1'b0"}]
         set right [expr {[dict exists $new_names $after] ? [dict get $new_names $after] : "1'b0"}]
         puts $body "  assign [format d%07d $index] = ($left ^ $right) | $guard;"
         incr index
     }
+    close $listing
     close $body
 
     set file [open $work/miter.v w]

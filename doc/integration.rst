@@ -5,8 +5,8 @@ Harrier-NQE is delivered as one flat hard block, ``nqe``, with an outline of
 320.976 by 161.730 um. It has one clock, one reset and 21 SRAM macros inside.
 Signals route on M2 to M7 inside the block, and M8 and M9 carry its power
 grid, so chip signals must not be routed over the block. The figures below
-come from the routed database of run r21 and from its views, as each entry
-says, or from earlier runs where an entry names them.
+come from the routed database of run r23, which sign-off passed, and from its
+views, as each entry says, or from earlier runs where an entry names them.
 
 Pins
 ----
@@ -76,36 +76,38 @@ uncertainty assumed in the block         33 ps setup, 8 ps hold
 
 ``core_clk`` is the only functional clock. The top balances its registers
 against the block's clock arrival, which the Liberty models carry as the
-clock tree path of ``clk``. The block is not signed off, and its insertion at
-SS is over the 350 ps limit, so the top must be balanced against the figures
-of the database it integrates. Those of r21, the database of the last whole
-run, are:
+clock tree path of ``clk``. The block's insertion at SS is over the 350 ps
+limit of the project's own check, so the top must be balanced against the
+figures of the database it integrates. Those of r23, the signed-off
+database, are:
 
-.. list-table:: Clock arrival at the registers, r21 database, extracted parasitics
+.. list-table:: Clock arrival at the registers, r23 database, extracted parasitics
    :header-rows: 1
 
    * - Corner
      - Earliest to latest (ps)
      - Skew (ps)
    * - SS
-     - 363.3 to 434.9
+     - 369.3 to 441.0
      - 71.7
    * - FF
-     - 258.7 to 301.9
+     - 264.3 to 307.5
      - 43.2
 
 These are the project's clock check on the final database. At SS the free
-flops arrive from 369.8 to 434.9 ps, the gated ones from 363.3 to 432.2 ps
-and the SRAM clock pins from 376.2 to 407.5 ps. The mean arrival, from which the port
-budgets count, was 386.7 ps at SS and 272.7 ps at FF in the view sessions of
-r21 (``make views`` on the frozen database).
+flops arrive from 375.8 to 441.0 ps, the gated ones from 369.3 to 438.2 ps
+and the SRAM clock pins from 382.3 to 413.5 ps. The mean arrival, from which
+the port budgets count, was 392.7 ps at SS and 278.2 ps at FF in the view
+sessions of r23 (``make views`` on the frozen database). Routing the trunk
+again at the deck's spacing in the fix stage moved every arrival by about
+6 ps against r21.
 
 Ports and budgets
 -----------------
 
 Port behaviour is specified in :doc:`interface`. Budgets are the time allowed
 outside the block, for inputs and outputs alike, counted from the mean clock
-arrival at the block's registers (386.7 ps at SS for r21). Inside the block a
+arrival at the block's registers (392.7 ps at SS for r23). Inside the block a
 path has the period less the budget and the 33 ps setup uncertainty. Inputs
 have a hold budget of 0 ps from the same reference.
 
@@ -273,7 +275,7 @@ The block has one supply, VDD and VSS, with pins on the M9 straps of its
 grid. The grid has M1 and M2 rails and straps on M5 to M9, with the M8 and M9
 straps at 5.4 um (59 pin shapes a rail in r14; 21.6 um and 15 pins in r08).
 
-On the r21 database the sign-off run measured 100.88 mW at TT over the
+On the r23 database the sign-off run measured 100.88 mW at TT over the
 workload test, an estimate from the fakeram views plus the specification's
 added figures (23.8 mW in the table above). The kit's fakeram Liberty charges
 about 1.3 pJ on every clock edge, about 2.4 mW per macro clocked every cycle.
@@ -281,7 +283,7 @@ about 1.3 pJ on every clock edge, about 2.4 mW per macro clocked every cycle.
 The static IR-drop limit is shared between the levels, because the drops add.
 The block's share is 2.5% per rail, counted from its M9 pins with the pins
 held ideal, which is 17.5 mV at 0.7 V. The chip grid must bring the supply to
-those pins within the chip's own share. On r21 the block read 1.90% (13.3 mV)
+those pins within the chip's own share. On r23 the block read 1.90% (13.3 mV)
 on the worse rail, within its share, as r14 did (1.90% on VDD and 1.85% on
 VSS), where r08 with straps at 21.6 um read 2.74% and 2.72%. The figures rest
 on the fakeram power and are estimates, and they leave 0.6 points for the
@@ -293,7 +295,7 @@ Scan
 =======================  ==================================================
 Item                     Value
 =======================  ==================================================
-chains                   16, of 982 or 983 flops (r21); 985 or 986 after the ECO
+chains                   16, of 982 or 983 flops (r23); 985 or 986 after the ECO
 ports                    ``scan_in[15:0]``, ``scan_out[15:0]`` on the south edge
 shift                    mode ``shift``, 100 MHz, ``scan_en`` and ``scan_mode`` high
 functional mode          ``scan_en`` and ``scan_mode`` low
@@ -335,10 +337,11 @@ The models are written one corner a session because with both corners
 loaded ``write_timing_model`` gives the fast model the slow corner's clock to
 output, which would hide hold misses at the top. On the r08 database the netlist and the SPEF of the views equal
 the flow's own ``6_final.v`` and ``6_final.spef`` (apart from the SPEF's date
-line). On r21 every view was built from the frozen database (``make views
-VIEWS_ODB=build/flow/results/asap7/nqe/base/6_final.odb``), since the ECO
-database was still routing, and the view sessions read -37.9 ps of setup at
-SS and +5.7 ps of hold at FF, the slack that sign-off gave at SS.
+line). On r23 every view was built from the signed-off frozen database
+(``make views VIEWS_ODB=build/flow/results/asap7/nqe/base/6_final.odb``),
+since the ECO is not signed off, and the view sessions read +5.0 ps of setup
+and +26.1 ps of hold at SS, and +173.8 ps and +5.7 ps at FF, as sign-off
+did.
 
 Rebuilding
 ----------

@@ -252,3 +252,23 @@ views are estimates.
      - 92,954
      -
      - :doc:`r22_eco_timing`
+   * - r23
+     - fix stage on r21's closed route, final stage, sign-off: SIGNOFF PASS (28 passed), release run SIGNOFF PASS (29 passed)
+     - +5.0
+     - 0
+     - +5.7
+     - 0
+     - 0 DRC, 0 routing markers
+     - 93,820
+     - 27,982
+     - :doc:`r23_fix_stage_signoff`
+   * - r24
+     - coalescing-disable ECO on r23 with the formal proof: 136 endpoints not proven, copies not routed
+     -
+     -
+     -
+     -
+     -
+     - 93,841 counted by the patch
+     -
+     - :doc:`r24_eco_proof`

@@ -26,6 +26,12 @@ Nothing was run by hand between them.
    * - ``signoff run signoff/nqe.toml --record`` again, with the three pending rows removed
      - 6ce3138
      - 64 minutes, beside ECO trials
+   * - ``signoff run signoff/nqe.toml --release``
+     - b051d8d
+     - 73 minutes, beside ECO trials
+   * - ``make -j2 views VIEWS_ODB=build/flow/results/asap7/nqe/base/6_final.odb``
+     - b051d8d
+     - 10 minutes
 
 The fix stage
 -------------
@@ -123,5 +129,11 @@ chains of 982 or 983 flops that each shift a 64-bit pattern, and no control
 output unknown in or after reset. The insertion rose 6.1 ps from r21's
 434.9 ps once the trunk was routed again at the wider spacing.
 
-``signoff run signoff/nqe.toml --release`` ran after the record; its verdict
-is in ``runs/index.rst``.
+``signoff run signoff/nqe.toml --release --out build/signoff-runs/release-nqe``
+ran after the record (73 minutes, beside ECO trials) and compared its
+figures with it:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS nqe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

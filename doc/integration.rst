@@ -363,9 +363,13 @@ database's by register name. Where a new net can take the place of a routed
 net and so mend changed endpoints, it does. The other changed endpoints get
 a copy of their new logic, which uses the routed database's nets wherever
 they already carry a needed function, and the gates left without a load are
-removed. The new cells are placed only in the room kept east of the MSI-X
-macros, with every other cell locked, and the changed nets are routed at 4
-threads. The detailed route starts only while more than 25 GB of memory is
+removed. The patch then proves the patched database equal to the patched
+netlist at every endpoint (``flow/eco/prove.tcl``); endpoints it cannot prove
+get their cones copied in the next attempt. The new cells are placed only in
+the room kept east of the MSI-X macros, with every other cell locked, and the
+changed nets are routed at ``ECO_THREADS`` threads. On r23's database the
+proof has not yet passed (run r24), so the ECO database and its views are not
+available for that release. The detailed route starts only while more than 25 GB of memory is
 available (``ECO_ROUTE_MEMORY_GB``). Run r11 records what each step gave.
 
 Coalescing-disable ECO

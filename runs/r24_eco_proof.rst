@@ -54,6 +54,11 @@ All trials used seed 1 and the same synthesis of the patched RTL.
      - 1,336, 360 (1.81%)
      - pass
      - 15 timer endpoints of 8 vectors not proven, and 20 shared nets of the copies not proven equal to the nets they serve for
+   * - scratch, as the last, with those 20 shared nets barred
+     - as attempt 1
+     - 1,368, 378 (1.86%)
+     - pass
+     - every endpoint proven equal; 4 shared nets not proven equal to the nets they serve for, which leaves every endpoint right
 
 The 136 endpoints are the count, timer and pending bits of vectors 0, 2,
 10, 12, 16, 27, 34 and 40 (17 each). With ``scan_mode`` held at 0, Yosys's
@@ -70,10 +75,19 @@ the fresh-pattern check passes them. This is the cause of
 r21's 51 registers that sign-off's equivalence check found: the proof now
 stops such a patch before its route.
 
-Copying the unproven endpoints' cones takes the change to 1.81%, and the
-kept room (12 x 32 um east of the MSI-X macros) then holds 1,336 new cells;
-the incremental global route did not end there. No ECO database was routed
-on r23, so the ECO's sign-off did not run; its last verdict is r21's.
+The three scratch trials with the 4,000-flip bound are the attempts that
+``make eco`` makes in turn (the last two with the global route left out, to
+reach the proof sooner): the first proof's endpoints are copied, the second
+proof finds 20 shared nets of those copies wrong (timer decodes), and with
+them barred the third proof passes at 1.86% of the cells, under the 2%
+bound. The 15 timer endpoints of the second trial were among the 136
+already copied; their copies had shared the wrong nets.
+
+Copying the unproven endpoints' cones puts about 1,370 new cells into the
+kept room (12 x 32 um east of the MSI-X macros), and the incremental global
+route of ``make eco``'s second attempt did not end there in 26 minutes. No
+ECO database was routed on r23, so the ECO's sign-off did not run; its last
+verdict is r21's.
 
 The search with a 900 s bound depended on the machine's load: beside the
 sign-off runs it ran five times slower and stopped after 13 substitutions.

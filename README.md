@@ -38,8 +38,11 @@ formally before the route (`flow/eco/prove.tcl`), and on r23's database
 real counterexample (a packet clearing a vector's bit in the cycle that the
 vector counts an entry), where the patch's check on fresh random patterns
 had passed: the same kind of error made r21's ECO fail equivalence at 51
-registers. Copying those endpoints' cones takes the change to 1.81% of the
-cells, and the incremental global route in the kept room then did not end.
+registers. Copying those endpoints' cones and barring the 20 shared nets
+that the next proof found wrong, the third attempt is proven equal at every
+endpoint with 1.86% of the cells changed (1,368 added, 378 removed), but
+with about 1,370 new cells in the kept room the incremental global route of
+`make eco` did not end.
 No ECO database was routed on r23, so the ECO's last sign-off is r21's
 (SIGNOFF FAIL, 22 passed: setup -950.0 ps, 1,085 slew pins, clock slew at
 the new flops' leaves, trunk markers and equivalence). The RTL patch now
@@ -84,7 +87,7 @@ clone).
 | clock slew at the flops | 60 ps at TT | 56.737 ps, passes; port register skew 40.2 ps, passes | r23 | f141ea4 |
 | power, workload at 900 MHz | not specified | 100.88 mW (estimate, fakeram views) | r23 | f141ea4 |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | 99.8% and 99.5%; 96.7% and 90% of mutants; survivors listed in r06 | r23 | f141ea4 |
-| ECO instances changed | below 2% | 1.02% (883 added, 77 removed, of 93,841) by the patch on r23, not proven equal at 136 endpoints; 1.81% with their cones copied, not routed; r21: 0.56% routed, setup -950.0 ps after it | r24, r21 | afe7348 |
+| ECO instances changed | below 2% | 1.86% (1,368 added, 378 removed, of 93,841) by the third attempt on r23, proven equal at every endpoint, not routed; the first attempt, 1.02%, was not proven at 136 endpoints; r21: 0.56% routed, setup -950.0 ps after it | r24, r21 | afe7348 |
 
 Runs and their records are in `runs/` (`runs/index.rst`). The cell count is
 well above the estimate because the requirements keep every queue's pointers,
@@ -112,10 +115,11 @@ estimates.
   leave. The third round stopped on RSZ-0074 (a net whose global route
   reached 1 of its 5 pins); the stage keeps the last finished round's
   result when a later round fails.
-- The coalescing-disable ECO (r24): the patch's proof leaves 136 endpoints
-  of vectors 0, 2, 10, 12, 16, 27, 34 and 40 unproven; copying their cones
-  fills the kept room (12 x 32 um) with 1,336 new cells, where the
-  incremental global route did not end. The substitutions are still chosen
+- The coalescing-disable ECO (r24): the patch's first proof leaves 136
+  endpoints of vectors 0, 2, 10, 12, 16, 27, 34 and 40 unproven; its third
+  attempt is proven at 1.86% of the cells, but fills the kept room
+  (12 x 32 um) with about 1,370 new cells, where the incremental global
+  route did not end. The substitutions are still chosen
   on random patterns, which miss a packet and an entry of the same vector in
   one cycle. The r21 ECO's other misses (setup -950.0 ps, 1,085 slew pins,
   clock slew at the new flops' leaves) have not been measured again. The

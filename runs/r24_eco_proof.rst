@@ -38,7 +38,7 @@ All trials used seed 1 and the same synthesis of the patched RTL.
      - as attempt 1
      - 1,336, 360 (1.81%)
      - not reached
-     - not reached: the global route in the room had not ended after 26 minutes (FastRoute maze routing in ``global_route -end_incremental``) and was stopped
+     - not reached: the global route in the room was still in FastRoute's maze routing (``global_route -end_incremental``) after 26 minutes and was stopped
    * - scratch, 900 s bound, beside the sign-off runs
      - 13 substitutions mend 187 endpoints in 901 s; 592 endpoints copied
      - 2,425, 1,167 (3.83%)
@@ -84,10 +84,14 @@ bound. The 15 timer endpoints of the second trial were among the 136
 already copied; their copies had shared the wrong nets.
 
 Copying the unproven endpoints' cones puts about 1,370 new cells into the
-kept room (12 x 32 um east of the MSI-X macros), and the incremental global
-route of ``make eco``'s second attempt did not end there in 26 minutes. No
-ECO database was routed on r23, so the ECO's sign-off did not run; its last
-verdict is r21's.
+kept room (12 x 32 um east of the MSI-X macros). The incremental global
+route of ``make eco``'s second attempt was still removing overflow there
+when it was stopped after 26 minutes. A separate ``global_route
+-allow_congestion -congestion_iterations 30`` at 4 threads on the third
+trial's proven database routed its 2,576 unrouted nets in 16 minutes and
+ended with no overflow on any layer, so the route is slow in the crowded
+room, not blocked. No ECO database was routed on r23 in the time left, so the
+ECO's sign-off did not run; its last verdict is r21's.
 
 The search with a 900 s bound depended on the machine's load: beside the
 sign-off runs it ran five times slower and stopped after 13 substitutions.

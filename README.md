@@ -40,10 +40,11 @@ vector counts an entry), where the patch's check on fresh random patterns
 had passed: the same kind of error made r21's ECO fail equivalence at 51
 registers. Copying those endpoints' cones and barring the 20 shared nets
 that the next proof found wrong, the third attempt is proven equal at every
-endpoint with 1.86% of the cells changed (1,368 added, 378 removed), but
-with about 1,370 new cells in the kept room the incremental global route of
-`make eco` did not end.
-No ECO database was routed on r23, so the ECO's last sign-off is r21's
+endpoint with 1.86% of the cells changed (1,368 added, 378 removed). With
+about 1,370 new cells in the kept room its global route takes about 16
+minutes to clear its overflow (none is left at the end), and `make eco`'s
+second attempt was stopped in it after 26 minutes. No ECO database was
+routed on r23, so the ECO's last sign-off is r21's
 (SIGNOFF FAIL, 22 passed: setup -950.0 ps, 1,085 slew pins, clock slew at
 the new flops' leaves, trunk markers and equivalence). The RTL patch now
 joins the bit to each vector's own interrupt term, off the count compare
@@ -117,9 +118,10 @@ estimates.
   result when a later round fails.
 - The coalescing-disable ECO (r24): the patch's first proof leaves 136
   endpoints of vectors 0, 2, 10, 12, 16, 27, 34 and 40 unproven; its third
-  attempt is proven at 1.86% of the cells, but fills the kept room
-  (12 x 32 um) with about 1,370 new cells, where the incremental global
-  route did not end. The substitutions are still chosen
+  attempt is proven at 1.86% of the cells and fills the kept room
+  (12 x 32 um) with about 1,370 new cells, whose global route took
+  16 minutes to end without overflow; it has not been routed in detail or
+  signed off on r23. The substitutions are still chosen
   on random patterns, which miss a packet and an entry of the same vector in
   one cycle. The r21 ECO's other misses (setup -950.0 ps, 1,085 slew pins,
   clock slew at the new flops' leaves) have not been measured again. The

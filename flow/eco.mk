@@ -34,8 +34,24 @@ ECO_SWAP_LIMIT ?= 800
 # the ECO's own cells first, then frozen ones, ECO_SWAP_BATCH a round, as long
 # as the cells changed stay below ECO_CHANGE_PCT_MAX percent (the goal is 2).
 ECO_CHANGE_PCT_MAX ?= 1.95
-ECO_SWAP_ROUNDS ?= 6
+ECO_SWAP_ROUNDS ?= 12
 ECO_SWAP_BATCH ?= 60
+# the patch's swaps on cells with more setup slack than this on the route's
+# extraction go back to the frozen master before the swap rounds
+ECO_REVERT_SLACK_PS ?= 40
+# After the first route, flow/eco/upsize.tcl takes the patch's swaps back and
+# gives cells on failing paths whose stage takes more than ECO_UPSIZE_DELAY_PS,
+# then drivers of nets over the slew limit, a larger drive that fits in
+# place (for the latter, one that brings its loads' slew under
+# ECO_UPSIZE_SLEW_PS), at most ECO_UPSIZE_LIMIT of them; their nets are
+# routed again.
+# It is off (0): on r25's route, choices judged by the slack at the cell's own
+# output took setup from -341.6 to -587.7 ps at 157 cells, since a larger
+# cell loads its driver, and choices judged by the total negative slack took
+# about 30 s a trial (r26). Neither was routed.
+ECO_UPSIZE_DELAY_PS ?= 60
+ECO_UPSIZE_SLEW_PS ?= 300
+ECO_UPSIZE_LIMIT ?= 0
 # nets of more pins than this do not pull a new cell towards their cells
 ECO_PLACE_FANOUT ?= 24
 # the share of each bin of the room (4 rows by 2 um) that new cells may take
@@ -107,15 +123,17 @@ $(ECO_RESULTS)/1_patch.odb: $(ECO_FLOW)/stamps/synth.done $(ECO_ODB) $(ECO_LOGS)
 	if [ $$status -ne 0 ]; then tail -20 $$log; exit 1; fi; \
 	cp $$log $(ECO_LOGS)/1_patch.log
 
-# Detailed route, fill and supplies, then threshold-voltage swaps on the
-# route's own extraction (flow/eco/swap.tcl). A route that stops on DRT-1231 exits
-# with status 3; the pins that its log names go to 2_route_pins.txt, and the
-# route runs again with their nets stripped.
-$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def &: $(ECO_RESULTS)/1_patch.odb flow/eco/route.tcl flow/ndr_spacing.tcl flow/eco/swap.tcl
-	rm -f $(ECO_RESULTS)/2_route_pins.txt
-	@for attempt in 1 2 3; do \
-		log=$(ECO_LOGS)/2_route_$$attempt.log; \
-		$(ECO_ENV) ECO_FILL_CELLS='$(call flow_variable,FILL_CELLS)' $(ECO_OPENROAD) flow/eco/route.tcl \
+# Detailed route, fill and supplies; then larger drives on the failing paths
+# (flow/eco/upsize.tcl) and a second route of their nets; then
+# threshold-voltage swaps on the route's own extraction (flow/eco/swap.tcl).
+# A route that stops on DRT-1231 exits with status 3; the pins that its log
+# names go to 2_route_pins.txt, and the route runs again with their nets
+# stripped.
+define eco_route
+rm -f $(ECO_RESULTS)/2_route_pins.txt; \
+	for attempt in 1 2 3; do \
+		log=$(ECO_LOGS)/2_$(1)_$$attempt.log; \
+		$(ECO_ENV) ECO_ROUTE_INPUT=$(2) ECO_FILL_CELLS='$(call flow_variable,FILL_CELLS)' $(ECO_OPENROAD) flow/eco/route.tcl \
 			> $$log 2>&1; \
 		status=$$?; \
 		grep "^eco:" $$log; \
@@ -123,11 +141,32 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def &
 		sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log >> $(ECO_RESULTS)/2_route_pins.txt; \
 		if [ ! -s $(ECO_RESULTS)/2_route_pins.txt ]; then echo "eco: DRT-1231 names no pin"; break; fi; \
 	done; \
-	if [ $$status -ne 0 ]; then tail -20 $(ECO_LOGS)/2_route_$$attempt.log; exit $$status; fi; \
-	$(ECO_ENV) ECO_LIBS='$(eco_libs_ss)' ECO_CHANGE_PCT_MAX=$(ECO_CHANGE_PCT_MAX) ECO_SWAP_ROUNDS=$(ECO_SWAP_ROUNDS) \
-		ECO_SWAP_BATCH=$(ECO_SWAP_BATCH) $(ECO_OPENROAD) flow/eco/swap.tcl > $(ECO_LOGS)/2_swap.log 2>&1 \
-		|| { tail -20 $(ECO_LOGS)/2_swap.log; exit 1; }; \
+	if [ $$status -ne 0 ]; then tail -20 $(ECO_LOGS)/2_$(1)_$$attempt.log; exit $$status; fi
+endef
+ECO_LATE_ENV = $(ECO_ENV) ECO_LIBS='$(eco_libs_ss)' ECO_CHANGE_PCT_MAX=$(ECO_CHANGE_PCT_MAX) ECO_SWAP_ROUNDS=$(ECO_SWAP_ROUNDS) \
+	ECO_SWAP_BATCH=$(ECO_SWAP_BATCH) ECO_REVERT_SLACK_PS=$(ECO_REVERT_SLACK_PS) \
+	ECO_UPSIZE_DELAY_PS=$(ECO_UPSIZE_DELAY_PS) ECO_UPSIZE_SLEW_PS=$(ECO_UPSIZE_SLEW_PS) ECO_UPSIZE_LIMIT=$(ECO_UPSIZE_LIMIT)
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def &: $(ECO_RESULTS)/1_patch.odb flow/eco/route.tcl flow/ndr_spacing.tcl \
+		flow/eco/upsize.tcl flow/eco/swap.tcl flow/eco/apply.tcl
+	$(call eco_route,route,1_patch.odb)
+	rm -f $(ECO_RESULTS)/2_upsize.txt
+	if [ $(ECO_UPSIZE_LIMIT) -gt 0 ]; then \
+		$(ECO_LATE_ENV) $(ECO_OPENROAD) flow/eco/upsize.tcl > $(ECO_LOGS)/2_upsize.log 2>&1 \
+			|| { tail -20 $(ECO_LOGS)/2_upsize.log; exit 1; }; \
+		grep "^eco:" $(ECO_LOGS)/2_upsize.log; \
+	fi
+	if [ -s $(ECO_RESULTS)/2_upsize.txt ]; then \
+		$(ECO_ENV) ECO_APPLY_INPUT=6_final.odb ECO_APPLY_LIST=2_upsize.txt ECO_APPLY_REROUTE=1 $(ECO_OPENROAD) flow/eco/apply.tcl \
+			> $(ECO_LOGS)/2_upsize_apply.log 2>&1 || { tail -20 $(ECO_LOGS)/2_upsize_apply.log; exit 1; }; \
+		grep "^eco:" $(ECO_LOGS)/2_upsize_apply.log; \
+	fi
+	if [ -s $(ECO_RESULTS)/2_upsize.txt ]; then $(call eco_route,reroute,2_upsize.odb); fi
+	$(ECO_LATE_ENV) $(ECO_OPENROAD) flow/eco/swap.tcl > $(ECO_LOGS)/2_swap.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/2_swap.log; exit 1; }
 	grep "^eco:" $(ECO_LOGS)/2_swap.log
+	$(ECO_ENV) ECO_APPLY_INPUT=6_final.odb ECO_APPLY_LIST=2_swap.txt ECO_APPLY_REROUTE=0 $(ECO_OPENROAD) flow/eco/apply.tcl \
+		> $(ECO_LOGS)/2_swap_apply.log 2>&1 || { tail -20 $(ECO_LOGS)/2_swap_apply.log; exit 1; }
+	grep "^eco:" $(ECO_LOGS)/2_swap_apply.log
 
 # GDS by the flow's own merge step, from a variant of the ECO work folder
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def

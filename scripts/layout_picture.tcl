@@ -21,6 +21,7 @@ set palette {
     repeater   {0 170 200}
     gated      {160 0 160}
     leaf       {90 90 90}
+    new        {210 0 120}
 }
 if {[info exists ::env(PICTURE_CLOCK)]} {
     set palette [dict replace $palette cell {215 230 215} flop {195 215 195} gate {240 205 170}]
@@ -54,9 +55,21 @@ fill [$block getCoreArea] core
 foreach blockage [$block getBlockages] {
     fill [$blockage getBBox] blockage
 }
+# With PICTURE_SNAPSHOT naming an ECO's list of the frozen cells
+# (0_cells.txt), the cells that the ECO added are drawn in their own colour.
+set frozen {}
+if {[info exists ::env(PICTURE_SNAPSHOT)]} {
+    set file [open $::env(PICTURE_SNAPSHOT)]
+    while {[gets $file line] >= 0} {
+        dict set frozen [lindex $line 0] 1
+    }
+    close $file
+}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock]} {
+    if {[dict size $frozen] && ![dict exists $frozen [$inst getName]] && ![regexp {^(TAPCELL|FILL|DECAP)} $master]} {
+        fill [$inst getBBox] new
+    } elseif {[[$inst getMaster] isBlock]} {
         fill [$inst getBBox] macro
     } elseif {[string match SDF* $master] || [string match DFF* $master]} {
         fill [$inst getBBox] flop

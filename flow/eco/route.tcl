@@ -1,4 +1,4 @@
-read_db $::env(ECO_RESULTS)/1_patch.odb
+read_db $::env(ECO_RESULTS)/[expr {[info exists ::env(ECO_ROUTE_INPUT)] ? $::env(ECO_ROUTE_INPUT) : "1_patch.odb"}]
 set block [ord::get_db_block]
 set results $::env(ECO_RESULTS)
 

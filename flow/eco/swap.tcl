@@ -6,7 +6,16 @@
 # first, since they count as added already, then combinational cells of the
 # frozen database, as long as the cells changed in all stay below
 # ECO_CHANGE_PCT_MAX percent of the database's cells. Sequential and clock
-# cells stay. The database, netlist and DEF are written again in place.
+# cells stay. The chosen masters go to 2_swap.txt for flow/eco/apply.tcl.
+#
+# On r25 the pass spent its budget of 257 frozen cells in five rounds and
+# ended at -73.2 ps on a path whose frozen decode cells (LVT and RVT) it had
+# not reached, while many of the patch's 800 swaps lay on paths with slack
+# to spare once routed. So the patch's swaps on cells whose worst slack on
+# the extraction is above ECO_REVERT_SLACK_PS go back to the frozen master
+# first, which takes them out of the count, and the frozen cells of each
+# round are taken by the number of failing endpoints whose worst path runs
+# through them, after the cells of the worst path itself.
 source flow/eco/netlist.tcl
 
 foreach library $::env(ECO_LIBS) {
@@ -16,6 +25,10 @@ set results $::env(ECO_RESULTS)
 read_db $results/6_final.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
+set original {}
+foreach inst [$block getInsts] {
+    dict set original [$inst getName] [[$inst getMaster] getName]
+}
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/layer_rc.tcl
@@ -38,6 +51,36 @@ lassign [eco::count_changes $block $results/0_cells.txt] added removed resized m
 set budget [expr {int(floor($::env(ECO_CHANGE_PCT_MAX) / 100.0 * $total)) - ($added + $removed + $resized + $moved)}]
 puts [format "eco: swap: setup %.1f ps, TNS %.1f ps, hold %.1f ps at SS on the extraction; %d frozen cells may still change" \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] $budget]
+
+# the worst setup slack at any pin of a cell, in ps
+proc cell_slack {inst} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# the patch's swaps that the extraction does not need go back
+set reverted 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    set old_name [dict get $before $name]
+    set master_name [[$inst getMaster] getName]
+    if {$old_name eq $master_name} continue
+    if {![regsub {_ASAP7_75t_(R|L)$} $old_name {_ASAP7_75t_SL} twin_name] || $twin_name ne $master_name} continue
+    if {[cell_slack $inst] > $::env(ECO_REVERT_SLACK_PS)} {
+        $inst swapMaster [$db findMaster $old_name]
+        incr reverted
+    }
+}
+incr budget $reverted
+puts [format "eco: swap: %d of the patch's swaps back to the frozen master (worst slack above %s ps), setup %.1f ps, TNS %.1f ps; %d frozen cells may change" \
+    $reverted $::env(ECO_REVERT_SLACK_PS) [worst_slack -max] [total_negative_slack -max] $budget]
 
 # the SLVT twin of a combinational cell off the clock network, or ""
 proc slvt_twin {inst} {
@@ -68,7 +111,11 @@ set frozen_swaps 0
 for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS) && [worst_slack -max] < 0} {incr round} {
     set new_cells {}
     set frozen_cells {}
+    set frozen_paths {}
+    set worst_cells {}
+    set worst_slack_seen 1e30
     foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        set path_cells {}
         foreach pin [[$path_end path] pins] {
             set inst [sta::sta_to_db_inst [lindex [get_cells -of_objects $pin] 0]]
             if {$inst eq "NULL"} continue
@@ -77,9 +124,27 @@ for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS) && [worst_slack -max] < 0} 
             set name [$inst getName]
             if {![dict exists $before $name]} {
                 dict set new_cells $inst $twin
-            } elseif {[dict get $before $name] eq [[$inst getMaster] getName]} {
-                dict set frozen_cells $inst $twin
+            } elseif {[dict get $before $name] eq [[$inst getMaster] getName] && ![dict exists $path_cells $inst]} {
+                dict set path_cells $inst $twin
             }
+        }
+        dict for {inst twin} $path_cells {
+            dict set frozen_cells $inst $twin
+            dict incr frozen_paths $inst
+        }
+        if {[$path_end slack] < $worst_slack_seen} {
+            set worst_slack_seen [$path_end slack]
+            set worst_cells [dict keys $path_cells]
+        }
+    }
+    # the worst path's cells, then by the failing endpoints that run through them
+    set ranked [lsort -integer -decreasing -index 1 [lmap inst [dict keys $frozen_cells] {
+        list $inst [dict get $frozen_paths $inst]
+    }]]
+    set order $worst_cells
+    foreach entry $ranked {
+        if {[lindex $entry 0] ni $worst_cells} {
+            lappend order [lindex $entry 0]
         }
     }
     set count 0
@@ -88,11 +153,11 @@ for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS) && [worst_slack -max] < 0} 
         incr new_swaps
         incr count
     }
-    # frozen cells in path order, worst path first, a batch a round
+    # a batch of frozen cells a round
     set batch 0
-    dict for {inst twin} $frozen_cells {
+    foreach inst $order {
         if {$budget <= 0 || $batch >= $::env(ECO_SWAP_BATCH)} break
-        $inst swapMaster $twin
+        $inst swapMaster [dict get $frozen_cells $inst]
         incr frozen_swaps
         incr budget -1
         incr batch
@@ -107,23 +172,16 @@ puts [format "eco: swap: %d new and %d frozen cells to SLVT; setup %.1f ps, TNS 
 puts [eco::count_line [eco::count_changes $block $results/0_cells.txt]]
 report_checks -path_delay max -digits 1
 
-write_db $results/6_final.odb
-set physical {}
-foreach lib [$db getLibs] {
-    foreach master [$lib getMasters] {
-        set signals 0
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ni {POWER GROUND}} {
-                incr signals
-            }
-        }
-        if {!$signals} {
-            lappend physical [$master getName]
-        }
+# The extraction re-encodes the database's wires without the router's patch
+# shapes, and a database written from this session gave r26's sign-off 27,236
+# V1.M2.EN.2 markers all over the block. The masters chosen here go to
+# 2_swap.txt, and flow/eco/apply.tcl sets them on the routed database as
+# read.
+set file [open $results/2_swap.txt w]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $original $name] && [dict get $original $name] ne [[$inst getMaster] getName]} {
+        puts $file "$name [[$inst getMaster] getName]"
     }
 }
-write_verilog -remove_cells $physical $results/6_final.v
-foreach obstruction [$block getObstructions] {
-    odb::dbObstruction_destroy $obstruction
-}
-write_def $results/6_final.def
+close $file

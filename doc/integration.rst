@@ -367,10 +367,15 @@ removed. The patch then proves the patched database equal to the patched
 netlist at every endpoint (``flow/eco/prove.tcl``); endpoints it cannot prove
 get their cones copied in the next attempt. The new cells are placed only in
 the room kept east of the MSI-X macros, with every other cell locked, and the
-changed nets are routed at ``ECO_THREADS`` threads. On r23's database the
-proof has not yet passed (run r24), so the ECO database and its views are not
-available for that release. The detailed route starts only while more than 25 GB of memory is
-available (``ECO_ROUTE_MEMORY_GB``). Run r11 records what each step gave.
+changed nets are routed at ``ECO_THREADS`` threads. After the route, cells on
+failing paths take their SLVT twin on the route's own extraction
+(``flow/eco/swap.tcl``), set on the routed database by ``flow/eco/apply.tcl``.
+On r23's database the ECO is proven equal at every endpoint and routed, but
+its sign-off fails on setup at SS and on data slew (run r26), so its
+database is not signed off and the views for this release are those of the
+frozen database. The detailed route starts only while more than 25 GB of
+memory is available (``ECO_ROUTE_MEMORY_GB``). Runs r11 and r26 record what
+each step gave.
 
 Coalescing-disable ECO
 ----------------------

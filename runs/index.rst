@@ -282,3 +282,13 @@ views are estimates.
      - 93,841 counted by the patch (695 added, 77 removed, 800 resized)
      -
      - :doc:`r25_eco_counterexamples`
+   * - r26
+     - coalescing-disable ECO on r25's route: swap pass ranked by shared failing paths and set on the routed database as read; whole sign-off SIGNOFF FAIL nqe-eco, 26 passed (routing, slack, electrical fail)
+     - -67.6
+     - -6,087
+     - 23.1
+     - 0
+     - DRC clean; 24 routing markers beside the clock trunk
+     - 93,841 counted by the patch (695 added, 77 removed, 1,057 resized); 1.94% changed by sign-off
+     -
+     - :doc:`r26_eco_signoff`

@@ -24,17 +24,17 @@ nqe-eco,bench_cycles_per_command,2.82
 nqe-eco,bench_doorbell_latency_cycles,7
 nqe-eco,bench_inbound_occupancy_pct,80
 nqe-eco,bench_outbound_occupancy_pct,83.7
-nqe-eco,cell_area_um2,13636.5
-nqe-eco,changed_cells_pct,0.552469
+nqe-eco,cell_area_um2,13656.4
+nqe-eco,changed_cells_pct,1.93672
 nqe-eco,core_area_um2,50615.4
 nqe-eco,die_area_um2,51911.4
 nqe-eco,excepted_endpoints,8
 nqe-eco,exceptions,7
-nqe-eco,hold_slack_ns,0.000722
+nqe-eco,hold_slack_ns,0.005713
 nqe-eco,max_delays_ns,1.111
 nqe-eco,period_ns,1.111
-nqe-eco,power_mw,101.126
-nqe-eco,setup_slack_ns,-0.950032
-nqe-eco,synth_cells,89926
+nqe-eco,power_mw,101.147
+nqe-eco,setup_slack_ns,-0.067588
+nqe-eco,synth_cells,90244
 nqe-eco,timed_endpoints,72527
-nqe-eco,wire_length_um,1.10505e+06
+nqe-eco,wire_length_um,1.1263e+06

@@ -32,26 +32,28 @@ listed miss after six trees (r13). `make signoff` from a clean checkout has
 not run with the fix stage in one piece: r21 took the flow to the closure
 rounds from an empty folder, and r23 added the fix and final stages to it.
 
-The coalescing-disable ECO is open: it is proven and routed, and misses
-setup. Its patch proves its result formally before the route
-(`flow/eco/prove.tcl`); for every endpoint that a proof leaves, SAT gives a
-pattern on which the two sides differ (`flow/eco/counterexample.py`), and the
-next attempt's search draws those patterns. On r23's database (run r25) the
-first attempt left 136 endpoints of eight vectors unproven, as in r24, and
-the second, with their 136 counterexamples drawn, was proven equal at all
-21,434 endpoints with 695 cells added and 77 removed, where copying their
-cones (r24) had taken 1,368 and 378. The new cells are placed by their
-connections and spread into bins of the kept room, sized with every other
-cell held, and 800 cells of the frozen logic on failing paths take their
-SLVT twin: 1.68% of the cells changed in all, under the 2% bound. The route
-has no marker (41.8 minutes), but setup at SS on its own extraction is
--223.3 ps (TNS -76.2 ns; hold 23.1 ps at SS, 5.7 ps at FF): the same-cycle
-disable bypass runs from the configuration registers through the vector
-decode into the room and back to the coalescer's counters, and the frozen
-inverter that now drives a wire into the room takes 155.9 ps. The ECO's
-sign-off did not run on r25; its last one is r21's (SIGNOFF FAIL, 22
-passed). The hand-off views were built from r23's signed-off frozen
-database. `signoff run --release` ran on the frozen configuration after the
+The coalescing-disable ECO is open: it is proven, routed and through its
+whole sign-off, which it fails on setup and data slew (run r26). Its patch
+proves its result formally before the route (`flow/eco/prove.tcl`); for
+every endpoint that a proof leaves, SAT gives a pattern on which the two
+sides differ (`flow/eco/counterexample.py`), and the next attempt's search
+draws those patterns. On r23's database (run r25) the second attempt was
+proven equal at all 21,434 endpoints with 695 cells added and 77 removed.
+The new cells are placed by their connections in bins of the kept room,
+sized with every other cell held, and the route has no marker. After the
+route, `flow/eco/swap.tcl` gives cells on failing paths their SLVT twin on
+the route's own extraction, and `flow/eco/apply.tcl` sets its choices on the
+routed database as read, since a database written after extraction lost the
+router's patch shapes (r26's first sign-off: 27,236 V1 enclosure markers).
+The second sign-off of r26 gave SIGNOFF FAIL nqe-eco with 26 checks
+passed: equivalence to the patched RTL, the frozen-layout check at 1.94% of
+the cells changed (bound 2%), DRC, LVS, clocks, hold, bench, mutants and
+coverage on the patched design pass; 24 M6 and M7 spacing markers lie
+beside the clock trunk, on frozen nets that the ECO's route moved; setup at SS misses by 67.6 ps on 389 endpoints, on the same-cycle
+disable bypass from the configuration registers through the frozen vector
+decode into the room, and 1,167 pins at SS are over the 320 ps slew limit on
+183 nets, mostly frozen nets that now reach into the room. The hand-off
+views were built from r23's signed-off frozen database. `signoff run --release` ran on the frozen configuration after the
 record and gave SIGNOFF PASS nqe with 29 checks passed, the record check
 among them; it has not run on the ECO. Release 1.0 is not tagged.
 
@@ -89,7 +91,7 @@ clone).
 | clock slew at the flops | 60 ps at TT | 56.737 ps, passes; port register skew 40.2 ps, passes | r23 | f141ea4 |
 | power, workload at 900 MHz | not specified | 100.88 mW (estimate, fakeram views) | r23 | f141ea4 |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | 99.8% and 99.5%; 96.7% and 90% of mutants; survivors listed in r06 | r23 | f141ea4 |
-| ECO instances changed | below 2% | 1.68% (695 added, 77 removed, 800 resized, of 93,841), proven equal at every endpoint and routed with 0 markers; setup at SS on the route's extraction -223.3 ps (flow report, not sign-off) | r25 | 90f96d3 |
+| ECO instances changed | below 2% | 1.94% by sign-off's count (695 added, 77 removed, 1,057 resized, of 93,841 by the patch's), proven equal at every endpoint, equivalence and frozen-layout checks pass; the ECO's sign-off fails on setup at SS (-67.6 ps, 389 endpoints) data slew (1,167 pins at SS) and 24 routing markers beside the clock trunk | r26 | a42bf5e |
 
 Runs and their records are in `runs/` (`runs/index.rst`). The cell count is
 well above the estimate because the requirements keep every queue's pointers,
@@ -117,17 +119,22 @@ estimates.
   leave. The third round stopped on RSZ-0074 (a net whose global route
   reached 1 of its 5 pins); the stage keeps the last finished round's
   result when a later round fails.
-- The coalescing-disable ECO (r25): proven and routed at 1.68% of the
-  cells, setup at SS -223.3 ps on the route's own extraction, on the
-  same-cycle disable bypass from `u_config.context_queue` into the kept room
-  and back to the coalescer's counters. The patch sizes new cells and swaps
-  frozen cells to SLVT on the placement estimate, which read -46.6 ps for
-  the same database; it cannot buffer a frozen net that now reaches into the
-  room. `flow/eco/swap.tcl`, now run by `make eco` after the route, repeats
-  the swaps on the route's own extraction: on a copy of r25's database it
-  reached -73.2 ps with 1.95% of the cells changed, where the budget ends it. The ECO's
-  sign-off, clock slew at the new flops' leaves and the scan enable slew
-  have not been measured on r25.
+- The coalescing-disable ECO (r26): its sign-off fails on setup at SS,
+  -67.6 ps on 389 endpoints, and on data slew, 1,167 pins over 320 ps at
+  SS on 183 nets, with 1.94% of the cells changed. Both come from frozen
+  drivers whose nets now reach into the kept room: the same-cycle disable
+  bypass runs from `u_config.context_queue` through the frozen vector decode
+  into the room and back to the coalescer's counters, and every
+  combinational cell of its worst path is SLVT already. The patch buffers
+  only the new flops' scan enable. Larger drives in place
+  (`flow/eco/upsize.tcl`, off) made setup worse when judged by each cell's
+  own output and were too slow when judged by the total negative slack
+  (r26); buffers in the room on the nets with many new loads have not been
+  tried. A register for the decoded vector in the RTL patch made the patch
+  itself far slower (-568.5 ps on the placement estimate, r26) and was not
+  kept. One pin is over the capacitance limit (94.7 fF at TT against
+  92.16 fF), and 23 M6 and 1 M7 spacing markers lie beside the clock
+  trunk on frozen nets that the ECO's route moved.
 - v1.0 is not tagged: the release asks for a recorded run of `make signoff`
   from a clean checkout, which has not run in one piece (see above).
 

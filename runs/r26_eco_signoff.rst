@@ -61,8 +61,17 @@ Steps
        cell's own output, 157 choices took setup to -587.7 ps before any
        route, since a larger cell loads its driver. Judged by the block's
        total negative slack, each trial took about 30 s, and 566 candidates
-       would have taken hours; stopped after 4. Neither was routed, and
-       ``make eco`` leaves the step off (``ECO_UPSIZE_LIMIT`` = 0)
+       would have taken hours; stopped after 4. Judged by the slack at the
+       cell's output while keeping the worst slack at its pins and at its
+       drivers' outputs, 109 choices gave -531.1 ps, TNS -81,602.5 ps before
+       their route (TNS -131,090.3 ps with the swaps back). That database was
+       routed: 2,002 nets, whose wires the first ``flow/eco/apply.tcl``
+       removed for every changed cell (it now removes them only where the
+       outline changed), 45 minutes at 8 threads, 0 router markers; the run
+       then stopped in fill (DPL-0050, no filler for LVTN), because the
+       scratch script had passed an empty fill list, so no slack was read
+       after that route. ``make eco`` leaves the step off
+       (``ECO_UPSIZE_LIMIT`` = 0)
 
 Why the first sign-off failed on the layout
 -------------------------------------------

@@ -91,7 +91,7 @@ clone).
 | clock slew at the flops | 60 ps at TT | 56.737 ps, passes; port register skew 40.2 ps, passes | r23 | f141ea4 |
 | power, workload at 900 MHz | not specified | 100.88 mW (estimate, fakeram views) | r23 | f141ea4 |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | 99.8% and 99.5%; 96.7% and 90% of mutants; survivors listed in r06 | r23 | f141ea4 |
-| ECO instances changed | below 2% | 1.94% by sign-off's count (695 added, 77 removed, 1,057 resized, of 93,841 by the patch's), proven equal at every endpoint, equivalence and frozen-layout checks pass; the ECO's sign-off fails on setup at SS (-67.6 ps, 389 endpoints) data slew (1,167 pins at SS) and 24 routing markers beside the clock trunk | r26 | a42bf5e |
+| ECO instances changed | below 2% | 1.94% by sign-off's count (695 added, 77 removed, 1,057 resized, of 93,841 by the patch's), proven equal at every endpoint, equivalence and frozen-layout checks pass; the ECO's sign-off fails on setup at SS (-67.6 ps, 389 endpoints), data slew (1,167 pins at SS) and 24 routing markers beside the clock trunk | r26 | a42bf5e |
 
 Runs and their records are in `runs/` (`runs/index.rst`). The cell count is
 well above the estimate because the requirements keep every queue's pointers,

@@ -94,9 +94,11 @@ POST_ROUTE_TT = CORNERS=typ 'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_L
 # 5_5_N_route.odb; the last becomes 5_route.odb. A round after the first that
 # fails leaves the last finished round's result, since r21's third round
 # stopped in setup repair on RSZ-0074 (a net whose global route missed pins).
+# Two rounds: the third of r21 stopped there after 35 minutes and its result
+# was not kept, so r23's database is that of round 2 either way.
 closure: $(FLOW_STAMPS)/closure.done
 CLOSURE_INPUT ?= 5_3_fillcell.odb
-CLOSURE_ROUNDS ?= 3
+CLOSURE_ROUNDS ?= 2
 # setup repair target above zero; r20's rounds read 35 and 42 ps worse once
 # routed than repaired, on nets timed on the wire load model
 CLOSURE_SETUP_MARGIN ?= 25

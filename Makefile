@@ -46,7 +46,7 @@ signoff: final
 	status=0; \
 	wait $$frozen || status=1; \
 	wait $$eco || status=1; \
-	tail -5 $(SIGNOFF_BUILD)/signoff-only.log $(SIGNOFF_BUILD)/eco-signoff.log; \
+	tail -n 5 $(SIGNOFF_BUILD)/signoff-only.log $(SIGNOFF_BUILD)/eco-signoff.log; \
 	exit $$status
 
 signoff-only:

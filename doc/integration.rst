@@ -7,6 +7,9 @@ Signals route on M2 to M7 inside the block, and M8 and M9 carry its power
 grid, so chip signals must not be routed over the block. The figures below
 come from the routed database of run r23, which sign-off passed, and from its
 views, as each entry says, or from earlier runs where an entry names them.
+Run r27 built the same database again with one ``make signoff`` from a clean
+checkout, and its sign-off, its project checks and its view sessions read
+the same figures.
 
 Pins
 ----
@@ -341,7 +344,11 @@ line). On r23 every view was built from the signed-off frozen database
 (``make views VIEWS_ODB=build/flow/results/asap7/nqe/base/6_final.odb``),
 since the ECO is not signed off, and the view sessions read +5.0 ps of setup
 and +26.1 ps of hold at SS, and +173.8 ps and +5.7 ps at FF, as sign-off
-did.
+did. In r27 ``make views`` built every view from the ECO database (mean
+clock arrival 397.3 ps at SS and 281.6 ps at FF), and ``make views
+VIEWS=build/views-frozen`` with ``VIEWS_ODB`` on the frozen database built
+the signed-off set again (392.7 and 278.2 ps, as in r23). The release hands
+over the frozen database's views.
 
 Rebuilding
 ----------
@@ -371,10 +378,10 @@ changed nets are routed at ``ECO_THREADS`` threads. After the route, cells on
 failing paths take their SLVT twin on the route's own extraction
 (``flow/eco/swap.tcl``), set on the routed database by ``flow/eco/apply.tcl``.
 On r23's database the ECO is proven equal at every endpoint and routed, but
-its sign-off fails on setup at SS and on data slew (run r26), so its
-database is not signed off and the views for this release are those of the
+its sign-off misses setup at SS, data slew and metal spacing beside the
+clock trunk (runs r26 and r27), so its database is not signed off and the views for this release are those of the
 frozen database. The detailed route starts only while more than 25 GB of
-memory is available (``ECO_ROUTE_MEMORY_GB``). Runs r11 and r26 record what
+memory is available (``ECO_ROUTE_MEMORY_GB``). Runs r11, r26 and r27 record what
 each step gave.
 
 Coalescing-disable ECO

@@ -292,3 +292,13 @@ views are estimates.
      - 93,841 counted by the patch (695 added, 77 removed, 1,057 resized); 1.94% changed by sign-off
      -
      - :doc:`r26_eco_signoff`
+   * - r27
+     - one ``make signoff`` from a clean checkout (086df66): frozen design SIGNOFF PASS nqe, 27 passed, release SIGNOFF PASS, 28 passed; the ECO repeated r26 (SIGNOFF OPEN nqe-eco on its misses, release fails); views from both databases
+     - +5.0 (ECO -67.6)
+     - 0 (ECO -6,087)
+     - 5.7 at FF
+     - 0
+     - 0 markers (ECO: 24 routing markers beside the clock trunk)
+     - 93,820 placed (ECO 93,841 counted by the patch)
+     - 51,911 die
+     - :doc:`r27_clean_make_signoff`

@@ -6,8 +6,11 @@ build folder, on one machine with 15 cores and 48 GB, at the flow's pinned
 thread counts (8 for the stages, 12 for the detailed routes, 8 for the
 ECO). Nothing was run by hand inside it. The frozen design's release run,
 ``signoff run signoff/nqe.toml --release``, started once the record of the
-frozen design was written; the ECO's release run started once the ECO's
-record was written. Both release runs used the clone's build folder.
+frozen design was written. The ECO's release run started 9 minutes before
+the ECO's record run ended; that record run wrote the same nqe-eco figures
+that ``runs/signoff.csv`` already held from r26 (the file did not change),
+so the release run compared its figures with the same rows either way. Both
+release runs used the clone's build folder, each with its own ``--out``.
 
 Commit 086df66 differs from r23's commit f141ea4 in the ECO scripts, the
 records and one setting: the closure stage runs two rounds instead of three
@@ -85,7 +88,7 @@ r21 time.
      - 35.2
      - 73 (r23)
    * - ``signoff run signoff/nqe_eco.toml --release``
-     - ECO_RELEASE_MINUTES
+     - 27.9
      -
 
 ``make signoff`` ended with status 2 at 00:15 after 303.7 minutes, since
@@ -171,7 +174,13 @@ it, and repeated r25 and r26 figure for figure.
    OPEN  slack        41 of 42 items passed
          fail setup/func/SS: -0.067588 ns (at least 0), u_config.context_queue[1]$_DFFE_PP_/QN to
          u_coalescer.vector[19].count[1]$_SDFFE_PP0P_/D; 389 of 35005 endpoints miss, by 6.087 ns in all
-   ECO_VERDICT_LINES
+   OPEN  routing      5 of 7 items passed
+         fail rules/Metal_Spacing/M6: 23, _001460_ and nqe_clock_trunk_2_net at 110.712 112.704 um, ...
+         fail rules/Metal_Spacing/M7: 1, _008529_ and nqe_clock_trunk_2_net at 98.688 112.538 um
+   SIGNOFF OPEN nqe-eco (not signed off): 25 passed; open: routing, slack, electrical; not applicable: lock, antenna, rebuilt, levels, faults, record
+   (release)
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL nqe-eco (not signed off): 26 passed; failed: routing, slack, electrical; not applicable: lock, antenna, rebuilt, levels, faults
 
 The project's checks on the ECO database, as ``make signoff`` runs them:
 SLVT 3.9% of 94,438 cells, clock insertion 443.0 ps at SS (fails, the listed

@@ -21,8 +21,8 @@ channel blockages yellow), drawn by `scripts/layout_picture.tcl` with
 `make signoff` from a clean checkout (run r27: SIGNOFF PASS nqe, 27 checks
 passed; `signoff run --release` SIGNOFF PASS nqe, 28 passed, the record
 check among them). The coalescing-disable ECO is not signed off (SIGNOFF
-OPEN nqe-eco on its record run, and its release run fails, since nothing
-may be open there).** Run r27 built everything from an empty build folder
+OPEN nqe-eco with 25 checks passed on its record run, and SIGNOFF FAIL
+nqe-eco with 26 passed on its release run, which admits nothing open).** Run r27 built everything from an empty build folder
 in a fresh clone of commit 086df66, at the flow's pinned thread counts,
 with nothing run by hand inside `make signoff`: the frozen design from
 synthesis to GDS in 3 hours 2 minutes, its sign-off in 28 minutes, and the

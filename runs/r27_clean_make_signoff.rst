@@ -12,8 +12,9 @@ that ``runs/signoff.csv`` already held from r26 (the file did not change),
 so the release run compared its figures with the same rows either way. Both
 release runs used the clone's build folder, each with its own ``--out``.
 
-Commit 086df66 differs from r23's commit f141ea4 in the ECO scripts, the
-records and one setting: the closure stage runs two rounds instead of three
+Commit 086df66 differs from r23's commit f141ea4 in the ECO's scripts and
+patch, the layout picture script, the documents, the records and the pending
+rows, and in one setting of the frozen flow: the closure stage runs two rounds instead of three
 (``CLOSURE_ROUNDS``), since r21's third round stopped on RSZ-0074 after 35
 minutes and its result was never kept.
 
@@ -21,15 +22,16 @@ Stage times
 -----------
 
 The times are from the time stamps of the stage files and of the log lines.
-The machine is faster than the one of r21: every stage took about half its
-r21 time.
+The machine is faster than the one of the earlier runs: most stages took
+half to two thirds of their earlier time. A rehearsal of CI (below) ran
+beside synthesis, floorplan and placement.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - r27 (minutes)
-     - r21 or r23 (minutes)
+     - earlier run (minutes)
    * - synthesis
      - 3.5
      - 6.3 (r14)
@@ -230,3 +232,5 @@ the chain above ran its first stages: 6 passed, 0 failed in 745 s. The
 flow's synthesis, floorplan and global placement took 661 s of it; the
 function checks beside it took 192 s (mutants 191 s). The last landed CI
 took 1,920 s on the machine of r26.
+A second rehearsal, on commit 73ff0a1 beside the ECO's release run, also
+passed in 745 s (the flow 669 s, the function checks 196 s).

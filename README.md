@@ -105,7 +105,7 @@ estimates.
   six trees (r13); skew and the FF figures pass. The registers at the
   north-east corner lie 480 um from the clock pin. Re-routing the trunk at
   the deck's spacing added 6.1 ps to r21's 434.9 ps.
-- `make signoff` from a clean checkout fits in a session (r27): synthesis
+- `make signoff` from a clean checkout takes 5 hours 4 minutes (r27): synthesis
   to the first route 74 minutes, two closure rounds 82 minutes, the fix
   stage 20, the final stage 6, then the frozen design's sign-off (28
   minutes) beside the ECO (82 minutes) and the ECO's sign-off (31

@@ -8,6 +8,12 @@ ECO_THREADS ?= 8
 ECO_ROUTE_MEMORY_GB ?= 25
 # 0 leaves the patched nets without a global route, for a database that has none
 ECO_GLOBAL_ROUTE ?= 1
+# The change as gates written by hand (flow/eco/edit.tcl): each vector's count
+# and timer registers are cleared at their D pins and its pending bit set
+# there. Empty runs the substitution search of flow/eco/compare.tcl instead,
+# which rebuilt the counters' next state in the kept room and missed setup
+# by 67.6 ps at SS on r23's layout (r26, r27).
+ECO_EDIT ?= flow/eco/edit.tcl
 # the random patterns of the comparison repeat for the same seed
 ECO_SEED ?= 1
 # With the timing bound on, the substitution search admits a source whose
@@ -28,8 +34,10 @@ ECO_SEARCH_FLIPS ?= 4000
 ECO_PROVE_CONFLICTS ?= 10000
 # 1 sizes the new cells on the placement estimate, every other cell held
 ECO_SIZE ?= 1
-# at most this many cells of the routed database take their SLVT twin
-ECO_SWAP_LIMIT ?= 800
+# at most this many cells of the routed database take their SLVT twin on the
+# placement estimate, which reads a routed database 20 ps or more too slow;
+# the hand edit leaves the swaps to flow/eco/swap.tcl on the route's extraction
+ECO_SWAP_LIMIT ?= $(if $(ECO_EDIT),0,800)
 # After the route, flow/eco/swap.tcl swaps cells on failing paths to SLVT,
 # the ECO's own cells first, then frozen ones, ECO_SWAP_BATCH a round, as long
 # as the cells changed stay below ECO_CHANGE_PCT_MAX percent (the goal is 2).
@@ -74,7 +82,7 @@ ECO_CORNERS = ss ff
 ECO_PLATFORM = $(FLOW_HOME)/platforms/asap7
 eco_libs_ss = $(call flow_variable,SLOW_LIB_FILES)
 eco_libs_ff = $(call flow_variable,FAST_LIB_FILES)
-ECO_ENV = ECO_ODB=$(ECO_ODB) ECO_NETLIST=$(ECO_NETLIST) ECO_FROZEN_NETLIST=$(ECO_FROZEN_NETLIST) \
+ECO_ENV = ECO_EDIT=$(ECO_EDIT) ECO_ODB=$(ECO_ODB) ECO_NETLIST=$(ECO_NETLIST) ECO_FROZEN_NETLIST=$(ECO_FROZEN_NETLIST) \
 	ECO_FROZEN_SRC=rtl ECO_SRC=$(ECO_SRC) ECO_RESULTS=$(ECO_RESULTS) ECO_THREADS=$(ECO_THREADS) \
 	ECO_ROUTE_MEMORY_GB=$(ECO_ROUTE_MEMORY_GB) ECO_GLOBAL_ROUTE=$(ECO_GLOBAL_ROUTE) PLATFORM_DIR=$(ECO_PLATFORM) \
 	ECO_SEED=$(ECO_SEED) ECO_TIMING_BOUND=$(ECO_TIMING_BOUND) ECO_STAGE_PS=$(ECO_STAGE_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
@@ -109,7 +117,8 @@ eco: eco-synth
 # 1_patch_copy.txt). The report of the input at SS comes first, since its
 # SPEF gives the search its timing windows on a routed database.
 $(ECO_RESULTS)/1_patch.odb: $(ECO_FLOW)/stamps/synth.done $(ECO_ODB) $(ECO_LOGS)/3_input_ss.log \
-		flow/eco/netlist.tcl flow/eco/compare.tcl flow/eco/prove.tcl flow/eco/counterexample.py flow/eco/place.tcl flow/eco/patch.tcl constraints/nqe_func.sdc flow/layer_rc.tcl
+		flow/eco/netlist.tcl flow/eco/compare.tcl flow/eco/prove.tcl flow/eco/counterexample.py flow/eco/place.tcl flow/eco/patch.tcl constraints/nqe_func.sdc flow/layer_rc.tcl \
+		$(ECO_EDIT)
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/1_patch_copy.txt $(ECO_RESULTS)/1_patch_unshared.txt $(ECO_RESULTS)/1_patch_patterns.txt
 	@for attempt in 1 2 3 4; do \

@@ -19,6 +19,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set results $::env(ECO_RESULTS)
+# With ECO_EDIT set, the change is the gates that script writes, and no
+# search runs; the proof below holds it to the patched netlist as well.
+set edit_mode [expr {[info exists ::env(ECO_EDIT)] && $::env(ECO_EDIT) ne ""}]
 
 # cells of the routed database, to count what the ECO changes
 set snapshot [open $results/0_cells.txt w]
@@ -79,126 +82,131 @@ set pairs [eco::match_flops $old $new $old_keys $new_keys]
 lassign [eco::changes $old $new $pairs $old_sources $new_sources] changed added removed
 puts "eco: [llength $changed] endpoints differ, [llength $added] flops added, [llength $removed] flops removed"
 lap "comparison"
-# Timing windows of the routed nets at SS on the functional constraints: the
-# worst arrival at each driver, and the required time that its worst setup
-# slack leaves. The substitution search reads them from dicts, since a timing
-# query per candidate was far too slow (19 substitutions in 13 minutes).
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/layer_rc.tcl
 set ::clock_tree_built 1
 read_sdc constraints/nqe_func.sdc
 set_propagated_clock [all_clocks]
-if {[eco::routed $block]} {
-    if {![file exists $::env(ECO_INPUT_SPEF)]} {
-        error "eco: no SPEF $::env(ECO_INPUT_SPEF) for the routed database"
-    }
-    read_spef $::env(ECO_INPUT_SPEF)
-    puts "eco: timing windows on $::env(ECO_INPUT_SPEF)"
+if {$edit_mode} {
+    set substitutions {}
+    set remaining {}
 } else {
-    estimate_parasitics -placement
-    puts "eco: timing windows on the placement estimate"
-}
-puts [format "eco: setup %.1f ps, TNS %.1f ps at SS before the patch" [worst_slack -max] [total_negative_slack -max]]
-
-set odb_names {}
-foreach net [$block getNets] {
-    dict set odb_names [string map {\\ ""} [$net getName]] [$net getName]
-}
-set port_nets {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
-        dict set port_nets [string map {\\ ""} [[$bterm getNet] getName]] 1
-    }
-}
-
-# Nets driven by a port take the latest arrival and the earliest required
-# time of their loads.
-set ::eco::arrival {}
-set ::eco::required {}
-foreach pin [get_pins -hierarchical *] {
-    set sta_net [$pin net]
-    if {$sta_net eq "NULL"} continue
-    set name [get_full_name $sta_net]
-    set driver [$pin is_driver]
-    if {!$driver && ![dict exists $port_nets $name]} continue
-    if {![dict exists $odb_names $name]} continue
-    set net [dict get $odb_names $name]
-    set rise [sta::pin_property $pin arrival_max_rise]
-    set fall [sta::pin_property $pin arrival_max_fall]
-    set slack [sta::pin_property $pin slack_max]
-    set times {}
-    foreach time [list $rise $fall] {
-        if {[string is double -strict $time] && abs($time) < 1e20} {
-            lappend times $time
+    # Timing windows of the routed nets at SS on the functional constraints: the
+    # worst arrival at each driver, and the required time that its worst setup
+    # slack leaves. The substitution search reads them from dicts, since a timing
+    # query per candidate was far too slow (19 substitutions in 13 minutes).
+    if {[eco::routed $block]} {
+        if {![file exists $::env(ECO_INPUT_SPEF)]} {
+            error "eco: no SPEF $::env(ECO_INPUT_SPEF) for the routed database"
         }
-    }
-    if {![llength $times]} continue
-    set time [tcl::mathfunc::max {*}$times]
-    if {!$driver && [dict exists $::eco::arrival $net]} {
-        set time [expr {max($time, [dict get $::eco::arrival $net])}]
-    }
-    dict set ::eco::arrival $net $time
-    if {[string is double -strict $slack] && abs($slack) < 1e20} {
-        set due [expr {$time + $slack}]
-        if {!$driver && [dict exists $::eco::required $net]} {
-            set due [expr {min($due, [dict get $::eco::required $net])}]
-        }
-        dict set ::eco::required $net $due
-    }
-}
-
-# a new flop's output arrives at the median clock-to-Q arrival of the flops
-set flop_times {}
-dict for {name record} [dict get $old flops] {
-    foreach net [dict values [lindex $record 3]] {
-        if {[dict exists $::eco::arrival $net]} {
-            lappend flop_times [dict get $::eco::arrival $net]
-        }
-    }
-}
-if {![llength $flop_times]} {
-    error "eco: no arrival at any flop output"
-}
-set ::eco::clock_to_q [lindex [lsort -real $flop_times] [expr {[llength $flop_times] / 2}]]
-set ::eco::stage [expr {[info exists ::env(ECO_STAGE_PS)] ? $::env(ECO_STAGE_PS) : 30}]
-set ::eco::margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 40}]
-set ::eco::bound [expr {[info exists ::env(ECO_TIMING_BOUND)] ? $::env(ECO_TIMING_BOUND) : 0}]
-puts "eco: timing bound [expr {$::eco::bound ? "on" : "off"}]"
-puts [format "eco: timing windows of %d nets, %d with a required time; clock to Q %.1f ps, %s ps a gate, %s ps margin" \
-    [dict size $::eco::arrival] [dict size $::eco::required] $::eco::clock_to_q $::eco::stage $::eco::margin]
-lap "timing windows"
-
-set substitutions [eco::rectify $old $new $pairs $changed $::env(ECO_SEARCH_FLIPS)]
-lap "substitution search"
-# Endpoints that an earlier attempt's check found wrong after a substitution
-# (flow/eco.mk lists them in 1_patch_copy.txt) get a copy of their cone.
-set forced {}
-if {[file exists $results/1_patch_copy.txt]} {
-    set file [open $results/1_patch_copy.txt]
-    foreach line [split [string trim [read $file]] \n] {
-        if {[llength $line]} {
-            dict set forced $line 1
-        }
-    }
-    close $file
-    puts "eco: [dict size $forced] endpoints copied whole after an earlier check"
-}
-set report [open $results/1_patch_endpoints.txt w]
-set remaining {}
-foreach change $changed {
-    lassign $change kind name pin net
-    set id [list $kind [expr {$kind eq "flop" ? [dict get $pairs $name] : $name}] $pin]
-    if {[dict exists $::eco::mended $id] && ![dict exists $forced [list $kind $name $pin]]} {
-        puts $report "$change mended"
+        read_spef $::env(ECO_INPUT_SPEF)
+        puts "eco: timing windows on $::env(ECO_INPUT_SPEF)"
     } else {
-        puts $report "$change copied"
-        lappend remaining $change
+        estimate_parasitics -placement
+        puts "eco: timing windows on the placement estimate"
     }
+    puts [format "eco: setup %.1f ps, TNS %.1f ps at SS before the patch" [worst_slack -max] [total_negative_slack -max]]
+
+    set odb_names {}
+    foreach net [$block getNets] {
+        dict set odb_names [string map {\\ ""} [$net getName]] [$net getName]
+    }
+    set port_nets {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+            dict set port_nets [string map {\\ ""} [[$bterm getNet] getName]] 1
+        }
+    }
+
+    # Nets driven by a port take the latest arrival and the earliest required
+    # time of their loads.
+    set ::eco::arrival {}
+    set ::eco::required {}
+    foreach pin [get_pins -hierarchical *] {
+        set sta_net [$pin net]
+        if {$sta_net eq "NULL"} continue
+        set name [get_full_name $sta_net]
+        set driver [$pin is_driver]
+        if {!$driver && ![dict exists $port_nets $name]} continue
+        if {![dict exists $odb_names $name]} continue
+        set net [dict get $odb_names $name]
+        set rise [sta::pin_property $pin arrival_max_rise]
+        set fall [sta::pin_property $pin arrival_max_fall]
+        set slack [sta::pin_property $pin slack_max]
+        set times {}
+        foreach time [list $rise $fall] {
+            if {[string is double -strict $time] && abs($time) < 1e20} {
+                lappend times $time
+            }
+        }
+        if {![llength $times]} continue
+        set time [tcl::mathfunc::max {*}$times]
+        if {!$driver && [dict exists $::eco::arrival $net]} {
+            set time [expr {max($time, [dict get $::eco::arrival $net])}]
+        }
+        dict set ::eco::arrival $net $time
+        if {[string is double -strict $slack] && abs($slack) < 1e20} {
+            set due [expr {$time + $slack}]
+            if {!$driver && [dict exists $::eco::required $net]} {
+                set due [expr {min($due, [dict get $::eco::required $net])}]
+            }
+            dict set ::eco::required $net $due
+        }
+    }
+
+    # a new flop's output arrives at the median clock-to-Q arrival of the flops
+    set flop_times {}
+    dict for {name record} [dict get $old flops] {
+        foreach net [dict values [lindex $record 3]] {
+            if {[dict exists $::eco::arrival $net]} {
+                lappend flop_times [dict get $::eco::arrival $net]
+            }
+        }
+    }
+    if {![llength $flop_times]} {
+        error "eco: no arrival at any flop output"
+    }
+    set ::eco::clock_to_q [lindex [lsort -real $flop_times] [expr {[llength $flop_times] / 2}]]
+    set ::eco::stage [expr {[info exists ::env(ECO_STAGE_PS)] ? $::env(ECO_STAGE_PS) : 30}]
+    set ::eco::margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 40}]
+    set ::eco::bound [expr {[info exists ::env(ECO_TIMING_BOUND)] ? $::env(ECO_TIMING_BOUND) : 0}]
+    puts "eco: timing bound [expr {$::eco::bound ? "on" : "off"}]"
+    puts [format "eco: timing windows of %d nets, %d with a required time; clock to Q %.1f ps, %s ps a gate, %s ps margin" \
+        [dict size $::eco::arrival] [dict size $::eco::required] $::eco::clock_to_q $::eco::stage $::eco::margin]
+    lap "timing windows"
+
+    set substitutions [eco::rectify $old $new $pairs $changed $::env(ECO_SEARCH_FLIPS)]
+    lap "substitution search"
+    # Endpoints that an earlier attempt's check found wrong after a substitution
+    # (flow/eco.mk lists them in 1_patch_copy.txt) get a copy of their cone.
+    set forced {}
+    if {[file exists $results/1_patch_copy.txt]} {
+        set file [open $results/1_patch_copy.txt]
+        foreach line [split [string trim [read $file]] \n] {
+            if {[llength $line]} {
+                dict set forced $line 1
+            }
+        }
+        close $file
+        puts "eco: [dict size $forced] endpoints copied whole after an earlier check"
+    }
+    set report [open $results/1_patch_endpoints.txt w]
+    set remaining {}
+    foreach change $changed {
+        lassign $change kind name pin net
+        set id [list $kind [expr {$kind eq "flop" ? [dict get $pairs $name] : $name}] $pin]
+        if {[dict exists $::eco::mended $id] && ![dict exists $forced [list $kind $name $pin]]} {
+            puts $report "$change mended"
+        } else {
+            puts $report "$change copied"
+            lappend remaining $change
+        }
+    }
+    dict for {target substitution} $substitutions {
+        puts $report "substitution $target $substitution"
+    }
+    close $report
 }
-dict for {target substitution} $substitutions {
-    puts $report "substitution $target $substitution"
-}
-close $report
 
 # the room kept for the change, east of the MSI-X macros
 set msix_east 0
@@ -496,7 +504,7 @@ dict for {name record} [dict get $new blocks] {
 # the scan enable net of the anchor nearest the room. In r21's ECO each took
 # the net of its own anchor, which drew 16 scan enable nets into the room and
 # left up to 604 ps of slew at SE pins on them.
-if {[llength $added]} {
+if {[llength $added] && !$edit_mode} {
     set ranked [lmap anchor $anchors { list [distance_to_room {*}[$anchor getLocation]] $anchor }]
     set nearest_anchor [lindex [lsort -integer -index 0 $ranked] 0 1]
     set scan_enable_buffer [new_instance $::env(ECO_SCAN_ENABLE_BUFFER) eco_scan_enable_buffer]
@@ -535,7 +543,9 @@ foreach name $added {
         attach $iterm [[$inst findITerm QN] getNet]
     }
     attach [$inst findITerm SI] $output
-    attach [$inst findITerm SE] $scan_enable_net
+    if {!$edit_mode} {
+        attach [$inst findITerm SE] $scan_enable_net
+    }
     lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
     dict set new_flops $name $inst
 }
@@ -633,80 +643,89 @@ dict for {target substitution} $substitutions {
     dict set target_loads $target $loads
 }
 
-foreach name $added {
-    dict for {pin net} [lindex [dict get $new flops $name] 2] {
-        attach [[dict get $new_flops $name] findITerm $pin] [realize $net]
+if {$edit_mode} {
+    if {[catch {source $::env(ECO_EDIT)} message]} {
+        puts $::errorInfo
+        error "eco: the edit failed: $message"
     }
-}
-set flop_cells [llength $created]
+    set flop_cells [dict size $new_flops]
+    set substitution_cells [expr {[llength $created] - $flop_cells}]
+} else {
+    foreach name $added {
+        dict for {pin net} [lindex [dict get $new flops $name] 2] {
+            attach [[dict get $new_flops $name] findITerm $pin] [realize $net]
+        }
+    }
+    set flop_cells [llength $created]
 
-# A substituted net hands its loads to the new function, or to a new gate
-# that combines it with the new function.
-set inverters 0
-set inverted_inputs {}
-set combiners 0
-dict for {target substitution} $substitutions {
-    lassign $substitution sources inverted operation
-    set net [$block findNet $target]
-    set loads [dict get $target_loads $target]
-    set ports [$net getBTerms]
-    set inputs {}
-    foreach source $sources flip $inverted {
-        set input [realize $source]
-        if {$flip && $operation ne "xor"} {
-            if {![dict exists $inverted_inputs $source]} {
-                set inverter [new_instance INVx1_ASAP7_75t_R eco_inverter_[incr inverters]]
-                attach [$inverter findITerm A] $input
-                dict set inverted_inputs $source [new_net]
-                attach [$inverter findITerm Y] [dict get $inverted_inputs $source]
+    # A substituted net hands its loads to the new function, or to a new gate
+    # that combines it with the new function.
+    set inverters 0
+    set inverted_inputs {}
+    set combiners 0
+    dict for {target substitution} $substitutions {
+        lassign $substitution sources inverted operation
+        set net [$block findNet $target]
+        set loads [dict get $target_loads $target]
+        set ports [$net getBTerms]
+        set inputs {}
+        foreach source $sources flip $inverted {
+            set input [realize $source]
+            if {$flip && $operation ne "xor"} {
+                if {![dict exists $inverted_inputs $source]} {
+                    set inverter [new_instance INVx1_ASAP7_75t_R eco_inverter_[incr inverters]]
+                    attach [$inverter findITerm A] $input
+                    dict set inverted_inputs $source [new_net]
+                    attach [$inverter findITerm Y] [dict get $inverted_inputs $source]
+                }
+                set input [dict get $inverted_inputs $source]
             }
-            set input [dict get $inverted_inputs $source]
+            lappend inputs $input
         }
-        lappend inputs $input
-    }
-    if {$operation eq "replace"} {
-        set replacement [lindex $inputs 0]
-    } else {
-        set count [expr {[llength $inputs] + 1}]
-        set master [dict get {or,2 OR2x2 or,3 OR3x1 or,4 OR4x1 and,2 AND2x2 and,3 AND3x1 and,4 AND4x1 xor,2 XOR2x1} $operation,$count]
-        if {$operation eq "xor" && [lindex $inverted 0]} {
-            set master XNOR2x1
-        }
-        set gate [new_instance ${master}_ASAP7_75t_R eco_gate_[incr combiners]]
-        foreach pin {A B C D} input [list $net {*}$inputs] {
-            if {$input ne ""} {
-                attach [$gate findITerm $pin] $input
+        if {$operation eq "replace"} {
+            set replacement [lindex $inputs 0]
+        } else {
+            set count [expr {[llength $inputs] + 1}]
+            set master [dict get {or,2 OR2x2 or,3 OR3x1 or,4 OR4x1 and,2 AND2x2 and,3 AND3x1 and,4 AND4x1 xor,2 XOR2x1} $operation,$count]
+            if {$operation eq "xor" && [lindex $inverted 0]} {
+                set master XNOR2x1
             }
+            set gate [new_instance ${master}_ASAP7_75t_R eco_gate_[incr combiners]]
+            foreach pin {A B C D} input [list $net {*}$inputs] {
+                if {$input ne ""} {
+                    attach [$gate findITerm $pin] $input
+                }
+            }
+            set replacement [new_net]
+            attach [$gate findITerm Y] $replacement
         }
-        set replacement [new_net]
-        attach [$gate findITerm Y] $replacement
-    }
-    foreach iterm $loads {
-        attach $iterm $replacement
-    }
-    foreach bterm $ports {
-        $bterm disconnect
-        $bterm connect $replacement
-        dict set orphaned $target 1
-    }
-}
-
-set substitution_cells [expr {[llength $created] - $flop_cells}]
-
-foreach change $remaining {
-    lassign $change kind name pin net
-    switch $kind {
-        flop {
-            attach [[dict get $instances [dict get $pairs $name]] findITerm $pin] [realize $net]
+        foreach iterm $loads {
+            attach $iterm $replacement
         }
-        block {
-            attach [[dict get $instances $name] findITerm $pin] [realize $net]
-        }
-        port {
-            set bterm [$block findBTerm $name]
-            dict set orphaned [[$bterm getNet] getName] 1
+        foreach bterm $ports {
             $bterm disconnect
-            $bterm connect [realize $net]
+            $bterm connect $replacement
+            dict set orphaned $target 1
+        }
+    }
+
+    set substitution_cells [expr {[llength $created] - $flop_cells}]
+
+    foreach change $remaining {
+        lassign $change kind name pin net
+        switch $kind {
+            flop {
+                attach [[dict get $instances [dict get $pairs $name]] findITerm $pin] [realize $net]
+            }
+            block {
+                attach [[dict get $instances $name] findITerm $pin] [realize $net]
+            }
+            port {
+                set bterm [$block findBTerm $name]
+                dict set orphaned [[$bterm getNet] getName] 1
+                $bterm disconnect
+                $bterm connect [realize $net]
+            }
         }
     }
 }
@@ -833,7 +852,7 @@ if {[llength $left] || [llength $extra] || [llength $missing]} {
     close $file
     puts "eco: the patched database still differs from the patched netlist at [llength $left] endpoints"
     if {[llength $left] && ![llength $extra] && ![llength $missing]} {
-        exit 3
+        exit [expr {$edit_mode ? 1 : 3}]
     }
     error "eco: [llength $extra] flops only in the database, [llength $missing] only in the netlist"
 }
@@ -909,55 +928,73 @@ if {[llength $endpoints_left]} {
     puts "eco: the patched database is not proven equal to the patched netlist at [llength $endpoints_left] endpoints, [dict size $found] counterexamples kept"
     # kept to read the proof's counterexamples against
     write_db $results/1_patch_unproven.odb
-    exit 3
+    exit [expr {$edit_mode ? 1 : 3}]
 }
 puts "eco: the patched database is proven equal to the patched netlist at every endpoint"
 
-# New cells are spread over the room and legalized there, with every other
-# cell locked, so that nothing else moves.
 set row [lindex [$block getRows] 0]
 set row_height [[$row getSite] getHeight]
 set site_width [[$row getSite] getWidth]
 lassign [$row getOrigin] origin_x origin_y
-set first_x [expr {$origin_x + int(ceil(double($room_left - $origin_x) / $site_width)) * $site_width}]
-set first_y [expr {$origin_y + int(ceil(double($room_bottom - $origin_y) / $row_height)) * $row_height}]
-set step [expr {20 * $site_width}]
-set x $first_x
-set y $first_y
-foreach inst $created {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr x $step
-    if {$x > $room_right - $step} {
-        set x $first_x
-        incr y $row_height
-        if {$y > $room_top - $row_height} {
-            set y $first_y
+if {$edit_mode} {
+    # each new cell starts at the spot that the edit gave it, on a site
+    set core_area [$block getCoreArea]
+    foreach inst $created {
+        if {![dict exists $edit_spots $inst]} {
+            error "eco: the edit gave [$inst getName] no spot"
+        }
+        lassign [dict get $edit_spots $inst] x y
+        set x [expr {min(max($x, [$core_area xMin]), [$core_area xMax] - [[$inst getMaster] getWidth])}]
+        set y [expr {min(max($y, [$core_area yMin]), [$core_area yMax] - $row_height)}]
+        set x [expr {$origin_x + (($x - $origin_x) / $site_width) * $site_width}]
+        set y [expr {$origin_y + (($y - $origin_y) / $row_height) * $row_height}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+} else {
+    # New cells are spread over the room and legalized there, with every other
+    # cell locked, so that nothing else moves.
+    set first_x [expr {$origin_x + int(ceil(double($room_left - $origin_x) / $site_width)) * $site_width}]
+    set first_y [expr {$origin_y + int(ceil(double($room_bottom - $origin_y) / $row_height)) * $row_height}]
+    set step [expr {20 * $site_width}]
+    set x $first_x
+    set y $first_y
+    foreach inst $created {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr x $step
+        if {$x > $room_right - $step} {
+            set x $first_x
+            incr y $row_height
+            if {$y > $room_top - $row_height} {
+                set y $first_y
+            }
         }
     }
-}
-# A new flop starts at the point of the room nearest the driver of its clock
-# leaf, so that the leaf's wire into the room stays short.
-dict for {name inst} $new_flops {
-    set driver ""
-    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            set driver [$iterm getInst]
+    # A new flop starts at the point of the room nearest the driver of its clock
+    # leaf, so that the leaf's wire into the room stays short.
+    dict for {name inst} $new_flops {
+        set driver ""
+        foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
         }
+        if {$driver eq ""} continue
+        lassign [$driver getLocation] driver_x driver_y
+        set x [expr {min(max($driver_x, $first_x), $room_right - 2 * $step)}]
+        set x [expr {$origin_x + (($x - $origin_x) / $site_width) * $site_width}]
+        set y [expr {min(max($driver_y, $first_y), $room_top - 2 * $row_height)}]
+        set y [expr {$origin_y + (($y - $origin_y) / $row_height) * $row_height}]
+        $inst setLocation $x $y
     }
-    if {$driver eq ""} continue
-    lassign [$driver getLocation] driver_x driver_y
-    set x [expr {min(max($driver_x, $first_x), $room_right - 2 * $step)}]
-    set x [expr {$origin_x + (($x - $origin_x) / $site_width) * $site_width}]
-    set y [expr {min(max($driver_y, $first_y), $room_top - 2 * $row_height)}]
-    set y [expr {$origin_y + (($y - $origin_y) / $row_height) * $row_height}]
-    $inst setLocation $x $y
+    # The other new cells then gather near the cells they connect to.
+    puts "eco: [eco::start_locations $block $created [dict values $new_flops] $room 5 $::env(ECO_PLACE_FANOUT)] start locations from connections"
+    puts "eco: [eco::spread_locations $block $created [dict values $new_flops] $room 4 2.0 $::env(ECO_ROOM_DENSITY)] cells moved to bins of the room with space"
 }
-# The other new cells then gather near the cells they connect to.
-puts "eco: [eco::start_locations $block $created [dict values $new_flops] $room 5 $::env(ECO_PLACE_FANOUT)] start locations from connections"
-puts "eco: [eco::spread_locations $block $created [dict values $new_flops] $room 4 2.0 $::env(ECO_ROOM_DENSITY)] cells moved to bins of the room with space"
+
 # The legalizer alone moved a few cells a row out of the room, so the new
-# cells are fenced in, with every other cell locked.
+# cells of the search are fenced in, with every other cell locked.
 proc legalize_new_cells {} {
     global block created room
     set is_created {}
@@ -971,7 +1008,9 @@ proc legalize_new_cells {} {
             lappend locked $inst
         }
     }
-    if {[llength $created]} {
+    if {[llength $created] && $::edit_mode} {
+        detailed_placement
+    } elseif {[llength $created]} {
         set region [odb::dbRegion_create $block eco_room]
         odb::dbBox_create $region {*}$room
         set group [odb::dbGroup_create $region eco_cells]
@@ -1071,7 +1110,9 @@ set outside 0
 foreach inst $created {
     set box [$inst getBBox]
     if {[$box xMin] < $room_left || [$box xMax] > $room_right || [$box yMin] < $room_bottom || [$box yMax] > $room_top} {
-        puts "eco: [$inst getName] placed outside the room at [$box xMin] [$box yMin]"
+        if {!$edit_mode} {
+            puts "eco: [$inst getName] placed outside the room at [$box xMin] [$box yMin]"
+        }
         incr outside
     }
     foreach iterm [$inst getITerms] {
@@ -1080,7 +1121,9 @@ foreach inst $created {
         }
     }
 }
-if {$outside} {
+if {$edit_mode} {
+    puts "eco: $outside of [llength $created] new cells lie outside the room"
+} elseif {$outside} {
     error "eco: $outside new cells outside the room"
 }
 

@@ -15,6 +15,7 @@ all: place
 
 include flow/flow.mk
 include flow/fix.mk
+include flow/trim.mk
 -include model/model.mk
 -include scripts/checks.mk
 -include flow/views.mk

@@ -71,6 +71,190 @@ proc edit_centre {insts} {
 set edit_spots {}
 set room_centre [list $room_x $room_y]
 
+# each vector's count and timer registers
+set vectors [llength [dict keys $edit_registers {u_coalescer.pending\[*}]]
+if {$vectors == 0} {
+    error "eco: no pending bit of the coalescer"
+}
+set cores {}
+for {set vector 0} {$vector < $vectors} {incr vector} {
+    set registers($vector) {}
+    foreach kind {count timer} {
+        for {set bit 0} {$bit < 8} {incr bit} {
+            lappend registers($vector) [edit_instance "u_coalescer.vector\[$vector\].$kind\[$bit\]"]
+        }
+    }
+    if {[llength $registers($vector)] != 16} {
+        error "eco: vector $vector has [llength $registers($vector)] count and timer registers"
+    }
+    set core($vector) [edit_centre $registers($vector)]
+    lappend cores [list $vector {*}$core($vector)]
+}
+set config_spot [edit_centre [list [edit_instance u_config.own_valid] [edit_instance u_poster.held\[0\]\[63\]]]]
+
+# New flops sit among the registers of their vector, each on a free clock
+# leaf of its own nearby.
+set taken {}
+dict for {name flop} $new_flops {
+    if {[regexp {disabled\[(\d+)\]} $name -> vector]} {
+        set target $core($vector)
+    } else {
+        set target $config_spot
+    }
+    lassign $target target_x target_y
+    set source [eco::clock_source $new $new_sources [lindex [dict get $new flops $name] 1]]
+    set best ""
+    foreach leaf [dict keys [dict get $leaves $source]] {
+        if {[dict exists $taken $leaf]} continue
+        set net [$block findNet $leaf]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} continue
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $net $distance]
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no free clock leaf for $name"
+    }
+    set net [lindex $best 0]
+    dict set taken [$net getName] 1
+    attach [$flop findITerm CLK] $net
+    dict set edit_spots $flop $target
+}
+
+# Each new flop joins a scan chain after the nearest flop of that chain. Each
+# chain takes as many new flops as keeps the chains within one flop of each
+# other, and the nearest pairs go first.
+set total [expr {[::tcl::mathop::+ {*}$lengths] + [dict size $new_flops]}]
+set chain_count [llength $lengths]
+set order {}
+for {set index 0} {$index < $chain_count} {incr index} {
+    lappend order [list $index [lindex $lengths $index]]
+}
+set order [lsort -integer -decreasing -index 1 $order]
+set quota [lrepeat $chain_count 0]
+set rank 0
+foreach entry $order {
+    lassign $entry index length
+    set final [expr {$total / $chain_count + ($rank < $total % $chain_count ? 1 : 0)}]
+    lset quota $index [expr {$final - $length}]
+    incr rank
+}
+set ranked {}
+dict for {name flop} $new_flops {
+    lassign [dict get $edit_spots $flop] x y
+    set index 0
+    foreach flops $chains {
+        set options {}
+        foreach inst $flops {
+            lassign [$inst getLocation] inst_x inst_y
+            lappend options [list [expr {abs($inst_x - $x) + abs($inst_y - $y)}] $inst]
+        }
+        dict set ranked $name $index [lsort -integer -index 0 $options]
+        incr index
+    }
+}
+# A chain that passes far from the coalescer still takes its share, over a
+# scan wire with a repeater every edit_repeat um; a flop's own output over
+# 300 um read 895 ps of slew at SS.
+proc edit_scan_link {net load from to name} {
+    global dbu
+    lassign $from from_x from_y
+    lassign $to to_x to_y
+    set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set stages [expr {int(ceil(double($distance) / ($::edit_repeat * $dbu))) - 1}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set x [expr {$from_x + ($to_x - $from_x) * $stage / $stages}]
+        set y [expr {$from_y + ($to_y - $from_y) * $stage / $stages}]
+        set net [edit_gate BUFx4_ASAP7_75t_R ${name}_$stage [list A $net] [list $x $y]]
+        incr ::repeaters
+    }
+    attach $load $net
+}
+# A new flop hangs on another clock leaf than the flop before it on the
+# chain, so its scan input gets a buffer beside it for hold (r29 read
+# -2.2 ps at FF on one such input without it).
+proc edit_scan_input {net flop name} {
+    set buffered [edit_gate BUFx2_ASAP7_75t_R $name [list A $net] [dict get $::edit_spots $flop]]
+    attach [$flop findITerm SI] $buffered
+}
+set edit_repeat 60
+set repeaters 0
+set links 0
+set used {}
+set stitch_distances {}
+set left [dict keys $new_flops]
+while {[llength $left]} {
+    set best ""
+    foreach name $left {
+        for {set index 0} {$index < $chain_count} {incr index} {
+            if {[lindex $quota $index] <= 0} continue
+            foreach option [dict get $ranked $name $index] {
+                lassign $option distance inst
+                if {[dict exists $used $inst]} continue
+                if {[llength [scan_hops [[$inst findITerm QN] getNet]]] != 1} {
+                    dict set used $inst 1
+                    continue
+                }
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $name $index $inst]
+                }
+                break
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no scan chain can take [lindex $left 0]"
+    }
+    lassign $best distance name index inst
+    dict set used $inst 1
+    lset quota $index [expr {[lindex $quota $index] - 1}]
+    set left [lsearch -all -inline -not -exact $left $name]
+    set flop [dict get $new_flops $name]
+    set output [[$inst findITerm QN] getNet]
+    set spot [dict get $edit_spots $flop]
+    foreach iterm [scan_hops $output] {
+        edit_scan_link [[$flop findITerm QN] getNet] $iterm $spot [[$iterm getInst] getLocation] eco_scan_[incr links]
+    }
+    edit_scan_link $output [$flop findITerm SI] [$inst getLocation] $spot eco_scan_[incr links]
+    edit_scan_input [[$flop findITerm SI] getNet] $flop eco_scan_hold_$links
+    lappend stitch_distances $distance
+}
+puts [format "eco: new flops stitched into chains %.1f um from their neighbour at most, %d scan repeaters" \
+    [expr {double([tcl::mathfunc::max {*}$stitch_distances]) / $dbu}] $repeaters]
+
+# Scan enable comes from the nearest old flop. Taken from the flop before on
+# the chain, which can lie far away, it left 103 SE pins over the slew limit.
+set created_set {}
+foreach inst [dict values $new_flops] {
+    dict set created_set $inst 1
+}
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ne "NULL" && ![dict exists $created_set $inst]} {
+        lappend scan_flops $inst
+    }
+}
+dict for {name flop} $new_flops {
+    lassign [dict get $edit_spots $flop] x y
+    set nearest ""
+    foreach other $scan_flops {
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+            set nearest [list $other $distance]
+        }
+    }
+    attach [$flop findITerm SE] [[[lindex $nearest 0] findITerm SE] getNet]
+}
+
 # internal reset: the gate after reset_pipe[1], through any buffer
 set net [edit_output u_reset_sync.reset_pipe\[1\]]
 while 1 {
@@ -100,8 +284,6 @@ set count_n0 [edit_output u_poster.held_count\[0\]]
 set count_n1 [edit_output u_poster.held_count\[1\]]
 set settle_n0 [edit_output u_config.settle\[0\]]
 set settle_n1 [edit_output u_config.settle\[1\]]
-set config_spot [edit_centre [list [edit_instance u_config.own_valid] [edit_instance u_poster.held\[0\]\[63\]]]]
-
 set type_ends [edit_gate NOR2x1_ASAP7_75t_R eco_type_ends [list A [dict get $held_n 63] B [dict get $held_n 60]] $config_spot]
 set type_middle [edit_gate AND4x1_ASAP7_75t_R eco_type_middle [list A [dict get $held_n 62] B [dict get $held_n 61] C $settle_n0 D $settle_n1] $config_spot]
 set held_any [edit_gate NAND2x1_ASAP7_75t_R eco_held_any [list A $count_n0 B $count_n1] $config_spot]
@@ -113,7 +295,7 @@ set queue_over [edit_gate NOR2x1_ASAP7_75t_R eco_queue_over [list A [dict get $h
 
 # the new flop for a vector write, and the event that a type 9 packet raises
 set vector_write [dict get $new_flops {u_config.vector_write$_SDFF_PP0_}]
-attach [$vector_write findITerm D] [edit_gate NOR2x1_ASAP7_75t_R eco_vector_write_d [list A $take_vector_n B $queue_over] [$vector_write getLocation]]
+attach [$vector_write findITerm D] [edit_gate NOR2x1_ASAP7_75t_R eco_vector_write_d [list A $take_vector_n B $queue_over] [dict get $edit_spots $vector_write]]
 edit_splice [[edit_instance u_config.own_valid] findITerm D] AO22x1_ASAP7_75t_R eco_own_valid B2 [list A1 $take_vector A2 $queue_over B1 $take_vector_n]
 edit_splice [[edit_instance u_config.own_data\[15\]] findITerm D] AND2x2_ASAP7_75t_R eco_own_data_15 A [list B $take_vector_n]
 edit_splice [[edit_instance u_config.own_data\[14\]] findITerm D] OR2x2_ASAP7_75t_R eco_own_data_14 A [list B $take_vector]
@@ -152,23 +334,19 @@ set sent_valid [edit_gate INVx2_ASAP7_75t_R eco_sent_valid [list A [[$flop findI
 set sent_spot [edit_centre [lmap bit {0 1 2 3 4 5} { edit_instance "u_tx.sent_vector\[$bit\]" }]]
 
 # one-hot decode in eights and units
-set vectors [llength [dict keys $edit_registers {u_coalescer.pending\[*}]]
-if {$vectors == 0} {
-    error "eco: no pending bit of the coalescer"
-}
 set eights [expr {($vectors + 7) / 8}]
 for {set high 0} {$high < $eights} {incr high} {
     set literals {}
     foreach bit {3 4 5} pin {B C D} {
         lappend literals $pin [dict get [expr {($high >> ($bit - 3)) & 1 ? $number : $number_n}] $bit]
     }
-    set write_high($high) [edit_gate AND4x1_ASAP7_75t_R eco_write_high_$high [list A $write_decode {*}$literals] $room_centre]
-    set set_high($high) [edit_gate AND5x1_ASAP7_75t_R eco_set_high_$high [list A $write_decode {*}$literals E $disable] $room_centre]
+    set write_high($high) [edit_gate AND4x2_ASAP7_75t_R eco_write_high_$high [list A $write_decode {*}$literals] $room_centre]
+    set set_high($high) [edit_gate AND5x2_ASAP7_75t_R eco_set_high_$high [list A $write_decode {*}$literals E $disable] $room_centre]
     set literals {}
     foreach bit {3 4 5} pin {B C D} {
         lappend literals $pin [dict get [expr {($high >> ($bit - 3)) & 1 ? $sent : $sent_n}] $bit]
     }
-    set sent_high($high) [edit_gate AND4x1_ASAP7_75t_R eco_sent_high_$high [list A $sent_valid {*}$literals] $sent_spot]
+    set sent_high($high) [edit_gate AND4x2_ASAP7_75t_R eco_sent_high_$high [list A $sent_valid {*}$literals] $sent_spot]
 }
 for {set low 0} {$low < 8} {incr low} {
     set literals {}
@@ -181,24 +359,10 @@ for {set low 0} {$low < 8} {incr low} {
     set sent_low($low) [edit_gate AND3x2_ASAP7_75t_R eco_sent_low_$low $sent_literals $sent_spot]
 }
 
-# Reset for the new gates, one buffer for about a quarter of the vectors. The
+# Reset for the new gates, one buffer for about an eighth of the vectors. The
 # vectors' registers are grouped by location.
-set cores {}
-for {set vector 0} {$vector < $vectors} {incr vector} {
-    set registers($vector) {}
-    foreach kind {count timer} {
-        for {set bit 0} {$bit < 8} {incr bit} {
-            lappend registers($vector) [edit_instance "u_coalescer.vector\[$vector\].$kind\[$bit\]"]
-        }
-    }
-    if {[llength $registers($vector)] != 16} {
-        error "eco: vector $vector has [llength $registers($vector)] count and timer registers"
-    }
-    set core($vector) [edit_centre $registers($vector)]
-    lappend cores [list $vector {*}$core($vector)]
-}
 set ordered [lsort -integer -index 2 [lsort -integer -index 1 $cores]]
-set groups 4
+set groups 8
 set per_group [expr {($vectors + $groups - 1) / $groups}]
 for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $ordered [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
@@ -224,7 +388,7 @@ for {set vector 0} {$vector < $vectors} {incr vector} {
     set write [edit_gate AND2x2_ASAP7_75t_R eco_write_$vector [list A $write_high($high) B $write_low($low)] $spot]
     set write_set_n [edit_gate NAND2x1_ASAP7_75t_R eco_write_set_$vector [list A $set_high($high) B $write_low($low)] $spot]
     set now_n [edit_gate OA21x2_ASAP7_75t_R eco_disabled_now_$vector [list A1 $write A2 $disabled_n B $write_set_n] $spot]
-    attach [$flop findITerm D] [edit_gate NOR2x1_ASAP7_75t_R eco_disabled_d_$vector [list A $reset_of($vector) B $now_n] [$flop getLocation]]
+    attach [$flop findITerm D] [edit_gate NOR2x1_ASAP7_75t_R eco_disabled_d_$vector [list A $reset_of($vector) B $now_n] [dict get $edit_spots $flop]]
 
     set count_n {}
     for {set bit 0} {$bit < 8} {incr bit} {
@@ -254,56 +418,4 @@ foreach gate [dict values [dict filter $instances key {u_coalescer.group\[*\].u_
     edit_splice [$gate findITerm ENA] OR2x2_ASAP7_75t_R eco_gate_enable_$group A [list B $write_gates]
 }
 
-# New flops sit beside a clock leaf of their own near their vector, and take
-# the scan enable of the nearest old flop there.
-set taken {}
-set scan_flops {}
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ne "NULL"} {
-        lappend scan_flops $inst
-    }
-}
-dict for {name flop} $new_flops {
-    if {[regexp {disabled\[(\d+)\]} $name -> vector]} {
-        set target $core($vector)
-    } else {
-        set target $config_spot
-    }
-    lassign $target target_x target_y
-    set source [eco::clock_source $new $new_sources [lindex [dict get $new flops $name] 1]]
-    set best ""
-    foreach leaf [dict keys [dict get $leaves $source]] {
-        if {[dict exists $taken $leaf]} continue
-        set net [$block findNet $leaf]
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] eq "OUTPUT"} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} continue
-        lassign [$driver getLocation] x y
-        set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
-        if {$best eq "" || $distance < [lindex $best 1]} {
-            set best [list $net $distance $x $y]
-        }
-    }
-    if {$best eq ""} {
-        error "eco: no free clock leaf for $name"
-    }
-    lassign $best net distance x y
-    dict set taken [$net getName] 1
-    attach [$flop findITerm CLK] $net
-    dict set edit_spots $flop [list [expr {($x + $target_x) / 2}] [expr {($y + $target_y) / 2}]]
-    lassign [dict get $edit_spots $flop] x y
-    set nearest ""
-    foreach other $scan_flops {
-        lassign [$other getLocation] other_x other_y
-        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 1]} {
-            set nearest [list $other $distance]
-        }
-    }
-    attach [$flop findITerm SE] [[[lindex $nearest 0] findITerm SE] getNet]
-}
 puts "eco: [llength $created] cells made by the edit, [dict size $new_flops] of them new flops"

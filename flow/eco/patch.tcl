@@ -481,6 +481,7 @@ dict for {source names} $flops_by_source {
         dict set leaf_of $name [lindex $best 0]
     }
     dict for {leaf count} $taken {
+        if {$edit_mode} break
         set record [dict get $leaves $source $leaf]
         puts [format "eco: clock leaf %s (%d pins, %.1f um from the room) takes %d new flops" \
             $leaf [lindex $record 0] [expr {double([lindex $record 1]) / $dbu}] $count]
@@ -536,6 +537,9 @@ foreach name $added {
     if {[[$inst findITerm QN] getNet] eq "NULL"} {
         attach [$inst findITerm QN] [new_net]
     }
+    dict set new_flops $name $inst
+    # the edit stitches its flops beside the flops they sit near
+    if {$edit_mode} continue
     set chain [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
     set anchor [lindex $anchors $chain]
     set output [[$anchor findITerm QN] getNet]
@@ -543,11 +547,8 @@ foreach name $added {
         attach $iterm [[$inst findITerm QN] getNet]
     }
     attach [$inst findITerm SI] $output
-    if {!$edit_mode} {
-        attach [$inst findITerm SE] $scan_enable_net
-    }
+    attach [$inst findITerm SE] $scan_enable_net
     lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
-    dict set new_flops $name $inst
 }
 
 # A net of the routed database can serve for a net of the new netlist with

@@ -161,10 +161,10 @@ dict for {name flop} $new_flops {
         incr index
     }
 }
-# A chain that passes far from the coalescer still takes its share, over a
-# scan wire with a repeater every edit_repeat um; a flop's own output over
-# 300 um read 895 ps of slew at SS.
-proc edit_scan_link {net load from to name} {
+# A wire from far away gets a repeater every edit_repeat um. A chain that
+# passes far from the coalescer still takes its share over such a wire; a
+# flop's own output over 300 um read 895 ps of slew at SS.
+proc edit_link {net load from to name} {
     global dbu
     lassign $from from_x from_y
     lassign $to to_x to_y
@@ -221,9 +221,9 @@ while {[llength $left]} {
     set output [[$inst findITerm QN] getNet]
     set spot [dict get $edit_spots $flop]
     foreach iterm [scan_hops $output] {
-        edit_scan_link [[$flop findITerm QN] getNet] $iterm $spot [[$iterm getInst] getLocation] eco_scan_[incr links]
+        edit_link [[$flop findITerm QN] getNet] $iterm $spot [[$iterm getInst] getLocation] eco_scan_[incr links]
     }
-    edit_scan_link $output [$flop findITerm SI] [$inst getLocation] $spot eco_scan_[incr links]
+    edit_link $output [$flop findITerm SI] [$inst getLocation] $spot eco_scan_[incr links]
     edit_scan_input [[$flop findITerm SI] getNet] $flop eco_scan_hold_$links
     lappend stitch_distances $distance
 }
@@ -273,7 +273,16 @@ while 1 {
 set reset_root $net
 set reset_driver $inst
 puts "eco: internal reset on [$reset_root getName], driven by [[$reset_driver getMaster] getName]"
-set reset_tap [edit_gate BUFx4_ASAP7_75t_R eco_reset_tap [list A $reset_root] [$reset_driver getLocation]]
+
+# The reset reaches the new gates over repeaters from its driver at the
+# south-west corner. One buffer there drove 120 um and read 377 ps of slew.
+set points {}
+for {set vector 0} {$vector < $vectors} {incr vector} {
+    lappend points {*}$registers($vector)
+}
+set reset_spot [edit_centre $points]
+set reset_tap [edit_gate BUFx4_ASAP7_75t_R eco_reset_hub [list A $reset_root] $reset_spot]
+edit_link $reset_root [[$block findInst eco_reset_hub] findITerm A] [$reset_driver getLocation] $reset_spot eco_reset_link
 
 # config: a type 9 packet taken, and its queue in range
 set held_n {}

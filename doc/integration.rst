@@ -5,13 +5,14 @@ Harrier-NQE is delivered as one flat hard block, ``nqe``, with an outline of
 320.976 by 161.730 um. It has one clock, one reset and 21 SRAM macros inside.
 Signals route on M2 to M7 inside the block, and M8 and M9 carry its power
 grid, so chip signals must not be routed over the block. The figures below
-come from the routed database of run r23 and from its views, as each entry
+come from the routed databases of run r29 (the frozen design and its
+coalescing-disable ECO) and from the views of earlier runs, as each entry
 says, or from earlier runs where an entry names them. The RTL changed at
 commit 7863b5a, and run r28 laid it out again in the same outline with the
-same pins: its sign-off passed with setup +0.1 ps at SS, hold +5.7 ps at FF,
-IR drop 1.90% and 101.13 mW (estimates), and a clock arrival figure of 395.8 ps at
-SS and 275.5 ps at FF. The views of r28's database have not been built, so
-the figures of the views below are r23's.
+same pins. Run r29 added the clock trim on r28's route: its sign-off passed
+with setup +2.5 ps at SS, hold +5.7 ps at FF, IR drop 1.90% and 101.15 mW
+(estimates), and a clock arrival figure of 395.4 ps at SS and 275.3 ps at
+FF. The views below were built from r29's ECO database.
 
 Pins
 ----
@@ -83,36 +84,42 @@ uncertainty assumed in the block         33 ps setup, 8 ps hold
 against the block's clock arrival, which the Liberty models carry as the
 clock tree path of ``clk``. The block's insertion at SS is over the 350 ps
 limit of the project's own check, so the top must be balanced against the
-figures of the database it integrates. Those of r23, the signed-off
-database, are:
+figures of the database it integrates. Those of r29, the frozen database,
+and of its ECO database are:
 
-.. list-table:: Clock arrival at the registers, r23 database, extracted parasitics
+.. list-table:: Clock arrival at the registers, r29 databases, extracted parasitics
    :header-rows: 1
 
-   * - Corner
+   * - Database, corner
      - Earliest to latest (ps)
      - Skew (ps)
-   * - SS
-     - 369.3 to 441.0
-     - 71.7
-   * - FF
-     - 264.3 to 307.5
-     - 43.2
+   * - frozen, SS
+     - 363.5 to 440.3
+     - 76.8
+   * - frozen, FF
+     - 252.2 to 311.5
+     - 59.3
+   * - ECO, SS
+     - 365.0 to 441.8
+     - 76.8
+   * - ECO, FF
+     - 253.6 to 313.1
+     - 59.5
 
-These are the project's clock check on the final database. At SS the free
-flops arrive from 375.8 to 441.0 ps, the gated ones from 369.3 to 438.2 ps
-and the SRAM clock pins from 382.3 to 413.5 ps. The mean arrival, from which
-the port budgets count, was 392.7 ps at SS and 278.2 ps at FF in the view
-sessions of r23 (``make views`` on the frozen database). Routing the trunk
-again at the deck's spacing in the fix stage moved every arrival by about
-6 ps against r21.
+These are the project's clock check on the final databases. On the frozen
+database at SS the free flops arrive from 370.2 to 439.6 ps, the gated ones
+from 363.5 to 440.3 ps and the SRAM clock pins from 367.7 to 415.3 ps. The
+mean arrival, from which the port budgets count, was 395.4 ps at SS and
+275.3 ps at FF in r29's sign-off of the frozen database. The trim stage
+gave the clock cells of the latest sinks their SLVT twin, which took the
+latest arrival at SS from 447.7 to 440.3 ps.
 
 Ports and budgets
 -----------------
 
 Port behaviour is specified in :doc:`interface`. Budgets are the time allowed
 outside the block, for inputs and outputs alike, counted from the mean clock
-arrival at the block's registers (392.7 ps at SS for r23). Inside the block a
+arrival at the block's registers (395.4 ps at SS for r29). Inside the block a
 path has the period less the budget and the 33 ps setup uncertainty. Inputs
 have a hold budget of 0 ps from the same reference.
 
@@ -288,7 +295,7 @@ The block has one supply, VDD and VSS, with pins on the M9 straps of its
 grid. The grid has M1 and M2 rails and straps on M5 to M9, with the M8 and M9
 straps at 5.4 um (59 pin shapes a rail in r14; 21.6 um and 15 pins in r08).
 
-On the r23 database the sign-off run measured 100.88 mW at TT over the
+On the r29 frozen database the sign-off run measured 101.15 mW at TT over the
 workload test, an estimate from the fakeram views plus the specification's
 added figures (23.8 mW in the table above). The kit's fakeram Liberty charges
 about 1.3 pJ on every clock edge, about 2.4 mW per macro clocked every cycle.
@@ -296,7 +303,7 @@ about 1.3 pJ on every clock edge, about 2.4 mW per macro clocked every cycle.
 The static IR-drop limit is shared between the levels, because the drops add.
 The block's share is 2.5% per rail, counted from its M9 pins with the pins
 held ideal, which is 17.5 mV at 0.7 V. The chip grid must bring the supply to
-those pins within the chip's own share. On r23 the block read 1.90% (13.3 mV)
+those pins within the chip's own share. On r29 the block read 1.90% (13.3 mV)
 on the worse rail, within its share, as r14 did (1.90% on VDD and 1.85% on
 VSS), where r08 with straps at 21.6 um read 2.74% and 2.72%. The figures rest
 on the fakeram power and are estimates, and they leave 0.6 points for the
@@ -308,7 +315,7 @@ Scan
 =======================  ==================================================
 Item                     Value
 =======================  ==================================================
-chains                   16, of 982 or 983 flops (r23); 985 or 986 after the ECO
+chains                   16, of 982 or 983 flops (r29); 985 or 986 after the ECO
 ports                    ``scan_in[15:0]``, ``scan_out[15:0]`` on the south edge
 shift                    mode ``shift``, 100 MHz, ``scan_en`` and ``scan_mode`` high
 functional mode          ``scan_en`` and ``scan_mode`` low
@@ -350,15 +357,12 @@ The models are written one corner a session because with both corners
 loaded ``write_timing_model`` gives the fast model the slow corner's clock to
 output, which would hide hold misses at the top. On the r08 database the netlist and the SPEF of the views equal
 the flow's own ``6_final.v`` and ``6_final.spef`` (apart from the SPEF's date
-line). On r23 every view was built from the signed-off frozen database
-(``make views VIEWS_ODB=build/flow/results/asap7/nqe/base/6_final.odb``),
-since the ECO is not signed off, and the view sessions read +5.0 ps of setup
-and +26.1 ps of hold at SS, and +173.8 ps and +5.7 ps at FF, as sign-off
-did. In r27 ``make views`` built every view from the ECO database (mean
-clock arrival 397.3 ps at SS and 281.6 ps at FF), and ``make views
-VIEWS=build/views-frozen`` with ``VIEWS_ODB`` on the frozen database built
-the signed-off set again (392.7 and 278.2 ps, as in r23). The release hands
-over the frozen database's views.
+line). In r29 ``make views`` built every view from the ECO database. Its
+view sessions read +7.8 ps of setup and +21.2 ps of hold at SS, and
++149.1 ps and +5.7 ps at FF, and a mean clock arrival of 387.9 ps at SS
+and 272.3 ps at FF, counted without a driver on ``clk``. The frozen
+database's views are built with ``make views VIEWS=build/views-frozen``
+and ``VIEWS_ODB`` on the frozen database (r27 did so for r23's).
 
 Rebuilding
 ----------
@@ -376,23 +380,33 @@ Command                Result
 
 ``make eco`` synthesizes the patched copy with the flow's own synthesis step
 and settings in ``build/eco/flow`` and pairs its flops with the routed
-database's by register name. Where a new net can take the place of a routed
-net and so mend changed endpoints, it does. The other changed endpoints get
-a copy of their new logic, which uses the routed database's nets wherever
-they already carry a needed function, and the gates left without a load are
-removed. The patch then proves the patched database equal to the patched
-netlist at every endpoint (``flow/eco/prove.tcl``); endpoints it cannot prove
-get their cones copied in the next attempt. The new cells are placed only in
-the room kept east of the MSI-X macros, with every other cell locked, and the
-changed nets are routed at ``ECO_THREADS`` threads. After the route, cells on
-failing paths take their SLVT twin on the route's own extraction
-(``flow/eco/swap.tcl``), set on the routed database by ``flow/eco/apply.tcl``.
-On r23's database the ECO is proven equal at every endpoint and routed, but
-its sign-off misses setup at SS, data slew and metal spacing beside the
-clock trunk (runs r26 and r27), so its database is not signed off and the views for this release are those of the
-frozen database. The detailed route starts only while more than 25 GB of
-memory is available (``ECO_ROUTE_MEMORY_GB``). Runs r11, r26 and r27 record what
-each step gave.
+database's by register name. The change is written as gates on the routed
+database (``flow/eco/edit.tcl``). A type 9 packet is decoded beside the
+configuration registers. Each vector's count and timer registers get an AND
+gate at their D pins that clears them, its pending bit an OR gate that sets
+it, and each counter clock gate an OR with the vector write, so the frozen
+next-state logic stays as it is. The 45 new flops sit among their
+vectors' registers, each on a free clock leaf nearby. Each joins a scan
+chain after the nearest flop of a chain that still needs one, so that the
+chains stay within one flop of each other, with a buffer at its scan input
+for hold and a repeater every 60 um where that flop lies far away, and
+takes the scan enable of the nearest old flop. The reset reaches the new
+gates over repeaters from its driver. The patch then proves the patched database equal to the patched netlist at
+every endpoint (``flow/eco/prove.tcl``), places each new gate beside the
+registers it serves with every other cell locked, sizes the new cells on the
+placement estimate and routes the changed nets at ``ECO_THREADS`` threads.
+After the route, cells on failing paths take their SLVT twin on the route's
+own extraction (``flow/eco/swap.tcl``), set on the routed database by
+``flow/eco/apply.tcl``. The detailed route starts only while more than 25 GB
+of memory is available (``ECO_ROUTE_MEMORY_GB``).
+
+With ``ECO_EDIT`` empty, ``make eco`` runs the earlier substitution search
+(``flow/eco/compare.tcl``) instead, which places a copy of the new logic in
+the room kept east of the MSI-X macros. On r23's database that search
+rebuilt the counters' next state in the room, and its sign-off missed setup
+at SS, data slew and metal spacing beside the clock trunk (runs r26 and
+r27), so ``make eco`` no longer uses it. Runs r11, r26, r27 and r29 record
+what each step gave.
 
 Coalescing-disable ECO
 ----------------------
@@ -402,11 +416,15 @@ configuration packet (return link packet type 9, specified in
 :doc:`interface`). With the bit set, the vector interrupts on every
 completion, as the admin CQ always does.
 
-The change lands as an ECO on the signed-off database. Its new cells go into
-the room kept for it, 12 by 32 um east of the MSI-X macros (x 47.92 to
-59.92 um, y 128.38 to 160.38 um), held at 35% density since the floorplan.
+The change lands as an ECO on the frozen database. Most of its new gates
+lie in the coalescer's area around the MSI-X macros, beside the registers
+they serve. The vector decode lies in the room kept east of the MSI-X macros
+(x 47.92 to 59.92 um, y 128.38 to 160.38 um, held at 35% density since the
+floorplan), and the packet decode beside the configuration registers.
 The outline, the pins and the macro placement stay as they are, fewer than 2%
 of the instances may change, and the same limits apply, so the chip sees no
 change at the ports. The ECO has its own sign-off configuration,
 ``signoff/nqe_eco.toml``, with the same limits file, and the views are handed
-over again from the ECO database.
+over again from the ECO database. On r29's database the ECO's sign-off
+fails on clock slew at TT (76.1 ps on the leaves that the new flops joined)
+and on 4 M6 spacing markers beside the clock trunk (run r29).

@@ -439,6 +439,15 @@ Double spacing (64 nm) lies below the 72 nm that the deck asks beside wires
 wider than 33 nm, and left 8 M6 markers beside the trunk in r21, so the fix
 stage after the closure rounds (``flow/fix.tcl``) raises the rule's spacing
 to the deck's value and routes the trunk again.
+
+The closure rounds enlarge and split leaf drivers for slew, which can leave
+the earliest and latest sinks further apart than the 80 ps limit (84.2 ps at
+SS in r28). A trim stage after the fix stage (``flow/clock_trim.tcl``) gives
+the clock cells that drive the latest sinks their SLVT twin, which has the
+same outline, so no wire changes. It works on the functional constraints,
+whose 5% late derate makes its 80 ps target 76 ps of the own check, and it
+keeps a swap only if the sinks' data pins keep 5 ps of setup slack and the
+worst hold slack stays above 3 ps.
 The tree stage estimates every clock wire on M5, where the rule is the
 default, so there the trunk reads about 50 ps a stage whatever its width on
 M6 and M7 (r15); r14's rule, double width on every layer, read 37 ps, but
@@ -622,7 +631,9 @@ manufacturing grid and with a 1.08 um halo.
      - MY, pins facing east to the coalescer
 
 A 12 um strip east of the MSI-X macros is held at 35% density for the
-coalescing-disable ECO.
+coalescing-disable ECO. The ECO places its vector decode there and the
+gates at each vector's registers beside those registers, in the
+coalescer's area around the MSI-X macros (:doc:`integration`).
 
 Pins
 ~~~~

@@ -312,3 +312,13 @@ views are estimates.
      - 94,779 placed
      - 51,911 die
      - :doc:`r28_function_mends`
+   * - r29
+     - r28's route with a clock trim stage after the fix stage (SIGNOFF PASS nqe, 28 passed; own check: skew 76.8 ps passes, insertion 440.3 ps fails at SS), and the coalescing-disable ECO written as gates on it: three edits, the last proven equal at every endpoint with 1.69% of cells changed, setup +7.8 ps at SS, SIGNOFF FAIL nqe-eco (27 passed) on clock slew at TT (76.1 ps) and 4 M6 markers beside the clock trunk
+     - +2.5
+     - 0
+     - 5.7 at FF
+     - 0
+     - 0 markers
+     - 94,779 placed
+     - 51,911 die
+     - :doc:`r29_clock_trim_and_eco_gates`

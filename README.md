@@ -12,45 +12,54 @@ flat ASAP7 block, `nqe`, at 900 MHz with 21 fakeram macros.
 
 ![Routed layout](doc/nqe_layout.png)
 
-The picture is the routed database of run r28 without fill, taps and decaps
+The picture is the routed database of run r29 without fill, taps and decaps
 (macros grey, flops dark green, other cells light green, clock gates orange,
 channel blockages yellow), drawn by `scripts/layout_picture.tcl` with
 `PICTURE_ODB` set to `5_route.odb`, whose cells are those of `6_final.odb`.
+`runs/r29_eco_layout.png` shows the cells that the coalescing-disable ECO
+adds.
 
-**Status: not signed off.** The frozen design passes the whole
-`signoff run signoff/nqe.toml --record` on run r28 (SIGNOFF PASS nqe, 28
-checks passed), but two of the project's own checks that sign-off also
-requires fail: clock insertion at SS, 447.7 ps against 350 ps, and clock
-skew at SS, 84.2 ps against 80 ps. The coalescing-disable ECO has not been
-signed off on r28's database (Open items). No release is tagged; the last
-results are those of the latest commit on main.
+**Status: not signed off.** The frozen design of run r29 passes the whole
+`signoff run signoff/nqe.toml --record` (SIGNOFF PASS nqe, 28 checks
+passed) and every own check but one: clock insertion at SS, 440.3 ps
+against 350 ps, a listed miss after six clock trees (r13) and later
+attempts (signoff/pending). The coalescing-disable ECO database of r29
+passes 27 checks of its own sign-off, setup, hold, data slew, DRC, LVS
+and equivalence among them, but fails two (`signoff run
+signoff/nqe_eco.toml --record`: SIGNOFF FAIL nqe-eco): clock slew at TT,
+76.099 ps against 60 ps on the clock leaves that the new flops joined, and
+4 M6 spacing markers between one new scan wire and the clock trunk. No
+release is tagged; the last results are those of the latest commit on main.
 
 Run r28 laid out the RTL of commit 7863b5a, which mends four function
 defects found at the ports (an SQ drain reported while a decided read or a
 held grant was still inside, a back-end link taking a command only every 7
 cycles, ready outputs still high as the reset acts, and an MSI-X table
 write lost to the reset). The die keeps the outline frozen at RTL freeze.
-The flow ran from synthesis to GDS at its pinned thread counts, with two
-steps run by hand with the commands that the committed recipes now run
-(the record gives them), so the committed flow was not run in one piece.
-On the frozen database setup is +0.1 ps at SS, hold +5.7 ps at FF, no data
-slew pin is over 320 ps, clock slew is 57.848 ps at TT, there is no DRC or
-routing marker, LVS, equivalence, gate-level simulation, coverage and
-mutants pass, and IR drop is 1.90% (estimate). Utilization, the SLVT
-share, scan shift through all 16 chains and the four-state reset check
-pass.
+Run r29 continued from r28's stage results through a new trim stage after
+the fix stage, which gives the clock cells of the latest sinks their SLVT
+twin and took the skew at SS from 84.2 to 76.8 ps, and through the final
+stage. r28's flow
+had two steps run by hand with the commands that the committed recipes now
+run, so the committed flow has not yet run in one piece from a clean
+checkout. On the frozen database setup is +2.5 ps at SS, hold +5.7 ps at
+FF, no data slew pin is over 320 ps, clock slew is 56.822 ps at TT, there
+is no DRC or routing marker, LVS, equivalence, gate-level simulation,
+coverage and mutants pass, and IR drop is 1.90% (estimate). Utilization,
+the SLVT share, clock skew, scan shift through all 16 chains and the
+four-state reset check pass.
 
-The coalescing-disable ECO was proven, routed and taken through its whole
-sign-off on the earlier layout (r26, r27), which it missed on setup, data
-slew and routing; its scripts find every object by query and did not
-change. Its patch proves its result formally before the route
-(`flow/eco/prove.tcl`); for every endpoint that a proof leaves, SAT gives a
-pattern on which the two sides differ (`flow/eco/counterexample.py`), and
-the next attempt's search draws those patterns. After the route,
+The coalescing-disable ECO is written as gates on the routed database
+(`flow/eco/edit.tcl`). Each vector's count and timer registers are cleared,
+and its pending bit set, at their D pins, so the frozen next-state logic
+stays whole. The patch proves its result equal to the patched netlist at
+every endpoint before the route (`flow/eco/prove.tcl`), and after the route
 `flow/eco/swap.tcl` gives cells on failing paths their SLVT twin on the
-route's own extraction, and `flow/eco/apply.tcl` sets its choices on the
-routed database as read, since a database written after extraction lost
-the router's patch shapes (r26).
+route's own extraction. The earlier substitution search
+(`flow/eco/compare.tcl`, `flow/eco/place.tcl`, `flow/eco/counterexample.py`),
+which rebuilt the counters' next state in the kept room and missed setup,
+slew and routing on r23's layout, stays in the tree and runs with
+`ECO_EDIT` empty; it last ran whole at commit 086df66 (r27).
 
 **RTL freeze.** The RTL was frozen at commit eddfd6a and changed at commit
 7863b5a for the four defects above, each shown by a bench test that fails
@@ -62,31 +71,33 @@ set in `eco/` and is not part of the frozen RTL.
 
 ## Targets
 
-Figures of r28 come from `signoff run signoff/nqe.toml --record` and the
-project's own checks on the database of runs/r28_function_mends.rst, built
-from the RTL of commit 7863b5a with the flow of commit 182f62c.
+Figures of r29 come from `signoff run signoff/nqe.toml --record` and the
+project's own checks on the database of runs/r29_clock_trim_and_eco_gates.rst,
+built from the RTL of commit 7863b5a with the flow of commit 4f3a28d (r28's
+stage results up to the fix stage, commit 182f62c).
 
 | Target | Limit | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| core clock at SS, 5% OCV, 33 ps setup uncertainty | 1.111 ns, WNS >= 0 | +0.1 ps at SS, +106.5 ps at TT, +149.3 ps at FF; r27: +5.0 ps at SS | r28 | 182f62c |
-| hold | WNS >= 0 | +18.0 ps at SS, +12.9 ps at TT, +5.7 ps at FF, both modes | r28 | 182f62c |
-| data slew | 320 ps | no pin over at SS, TT or FF; capacitance passes; r28's first sign-off: 16 pins at 324.4 ps at FF | r28 | 182f62c |
-| clock insertion, skew (own check, extracted) | 350 ps, 80 ps at SS and FF | 447.7 ps and 84.2 ps at SS (both fail), 311.5 ps and 59.3 ps at FF; r27: 441.0 and 71.7 ps at SS | r28, r13 | 182f62c |
-| static IR drop | 2.5% per rail | 1.90% (estimate, fakeram power) | r28 | 182f62c |
-| routing, DRC, LVS | no marker | router: 0 markers; DRC: passes; routing rules: pass; LVS passes | r28 | 182f62c |
-| cycles per command, workload | at most 3 | 2.82 | r28 | 182f62c |
-| doorbell to entry read | at most 8 cycles | 7 | r28 | 182f62c |
-| back-end completion to completion write | at most 9 cycles | 8 | r28 | 182f62c |
-| utilization of cells and macros over the core | 54% at RTL freeze | 54.5% at the floorplan with taps (judged within one point); 55.8% placed (sign-off) | r28 | 182f62c |
-| die outline | about twice as wide as tall, at most 51,912 um2 | 320.976 x 161.730 um (51,911 um2) | r05, r28 | 182f62c |
-| cells | about 50,000 (estimate) | 90,874 after synthesis, 94,779 standard cells placed, at QUEUE_PAIRS = 44 | r28, r01 | 182f62c |
-| scan | 16 balanced chains | 16 chains of 982 or 983 flops; shift through every chain passes on 6_final.v | r28 | 182f62c |
-| SLVT share of cells | at most 28% | 2.9% of 94,779 | r28 | 182f62c |
-| four-state reset check | no control output unknown | pass on 6_final.v | r28 | 182f62c |
-| clock slew at the flops | 60 ps at TT | 57.848 ps, passes; port register skew 37.9 ps, passes | r28 | 182f62c |
-| power, workload at 900 MHz | not specified | 101.13 mW (estimate, fakeram views) | r28 | 182f62c |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | 99.8% and 99.5%; 96.7% and 90% of mutants; survivors listed in r06 | r28 | 182f62c |
-| ECO instances changed | below 2% | on r27's layout: 1.94% by sign-off's count, proven equal at every endpoint; the ECO's sign-off failed on setup at SS (-67.6 ps), data slew (1,167 pins) and 24 routing markers; not yet run on r28's layout | r26, r27 | 086df66 |
+| core clock at SS, 5% OCV, 33 ps setup uncertainty | 1.111 ns, WNS >= 0 | +2.5 ps at SS, +107.8 ps at TT, +149.2 ps at FF | r29 | 4f3a28d |
+| hold | WNS >= 0 | +17.7 ps at SS, +12.7 ps at TT, +5.7 ps at FF, both modes | r29 | 4f3a28d |
+| data slew | 320 ps | no pin over at SS, TT or FF; capacitance passes | r29 | 4f3a28d |
+| clock insertion, skew (own check, extracted) | 350 ps, 80 ps at SS and FF | insertion 440.3 ps at SS (fails), skew 76.8 ps at SS; 311.5 ps and 59.3 ps at FF; r28: 447.7 and 84.2 ps at SS | r29, r13 | 4f3a28d |
+| static IR drop | 2.5% per rail | 1.90% (estimate, fakeram power) | r29 | 4f3a28d |
+| routing, DRC, LVS | no marker | router: 0 markers; DRC: passes; routing rules: pass; LVS passes | r29 | 4f3a28d |
+| cycles per command, workload | at most 3 | 2.82 | r29 | 4f3a28d |
+| doorbell to entry read | at most 8 cycles | 7 | r29 | 4f3a28d |
+| back-end completion to completion write | at most 9 cycles | 8 | r29 | 4f3a28d |
+| utilization of cells and macros over the core | 54% at RTL freeze | 54.5% at the floorplan with taps (judged within one point); 55.8% placed (sign-off) | r29 | 4f3a28d |
+| die outline | about twice as wide as tall, at most 51,912 um2 | 320.976 x 161.730 um (51,911 um2) | r05, r29 | 4f3a28d |
+| cells | about 50,000 (estimate) | 90,874 after synthesis, 94,779 standard cells placed, at QUEUE_PAIRS = 44 | r29, r01 | 4f3a28d |
+| scan | 16 balanced chains | 16 chains of 982 or 983 flops; shift through every chain passes on 6_final.v | r29 | 4f3a28d |
+| SLVT share of cells | at most 28% | 2.9% of 94,779 | r29 | 4f3a28d |
+| four-state reset check | no control output unknown | pass on 6_final.v | r29 | 4f3a28d |
+| clock slew at the flops | 60 ps at TT | 56.822 ps, passes; port register skew 32.5 ps, passes | r29 | 4f3a28d |
+| power, workload at 900 MHz | not specified | 101.15 mW (estimate, fakeram views) | r29 | 4f3a28d |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | 99.8% and 99.5%; 96.7% and 90% of mutants; survivors listed in r06 | r29 | 4f3a28d |
+| ECO instances changed | below 2% | 1.69% by sign-off's count (1,561 cells added, 70 resized), proven equal to the patched netlist at every endpoint | r29 | 15f6c29 |
+| ECO database, same limits | as above | setup +7.8 ps at SS, hold +5.7 ps at FF, no data slew or capacitance miss, DRC, LVS, equivalence, gate-level simulation and the frozen check pass; clock slew 76.099 ps at TT (fails, 70 pins over 60 ps) and 4 M6 spacing markers beside the clock trunk (fail); own checks: insertion 441.8 ps at SS (fails), skew 76.8 ps, SLVT 3.7%, scan shift through 16 chains of 985 or 986 flops and the reset check pass | r29 | 15f6c29 |
 
 Runs and their records are in `runs/` (`runs/index.rst`). The cell count is
 well above the estimate because the requirements keep every queue's pointers,
@@ -97,33 +108,36 @@ estimates.
 
 ## Open items
 
-- Clock insertion at SS, 447.7 ps against 350 ps, and skew at SS, 84.2 ps
-  against 80 ps (own check, r28); the FF figures pass. The registers at the
-  north-east corner lie 480 um from the clock pin, and six trees were tried
-  (r13). On r27's layout skew passed at 71.7 ps; r28's closure split six
-  clock leaf drivers in its second round, and the latest and earliest
-  sinks are now 84.2 ps apart.
-- The coalescing-disable ECO has not run on r28's database: it takes about
-  82 minutes and its sign-off 31 more (r27). On r27's layout it missed
-  setup at SS by 67.6 ps on 389 endpoints, with 1,167 pins at SS over the
-  320 ps slew limit, one pin over the capacitance limit and 24 M6 and M7
-  spacing markers beside the clock trunk, at 1.94% of the cells changed.
-  The new cells read 788 frozen nets there, among them the coalescer's
-  count and timer bits and `u_sq_state.bound_count`, which points to the
-  counters' next state being built again in the kept room; a clear term at
-  those registers, with one net a vector out of the room, has not been
-  tried.
-- Setup at SS is +0.1 ps by sign-off, 3.7 ps under the flow's own
-  extraction (+3.8 ps). The closure rounds time the nets they change on
-  the wire load model and lose 60 to 70 ps once routed (r21, r28); the fix
-  stage mends slew at 288 ps and ends with SLVT swaps on its extraction.
-  In r28 the swap session read -523.8 and -526.8 ps after its first two
-  rounds, which its third round and a fresh extraction do not show; the
-  cause was not found.
-- r28's flow was not run in one piece: round 2's route was run again by
-  hand after it stopped on DRT-0206, and the swap step after a first fix
-  run, each with the commands that the committed recipes now run. One
-  `make signoff` from a clean checkout of the present flow has not run.
+- Clock insertion at SS, 440.3 ps against 350 ps (own check, r29); the FF
+  figure passes at 311.5 ps, and the skew passes at both corners. The
+  registers at the north-east corner lie 480 um from the clock pin, and six
+  trees were tried (r13); SLVT twins for the clock cells of the latest
+  sinks took 7.4 ps off r28's figure.
+- The ECO's clock slew at TT: 76.099 ps against 60 ps at
+  `u_coalescer.disabled[7]`, 70 clock pins over (r29). Each new flop sits
+  at its vector's registers on the nearest free clock leaf, and the leaf's
+  wire out to it slows the leaf; the first edit of r29, with each new flop
+  halfway between its leaf's driver and its vector, read 58.791 ps. Placing
+  the new flops at their leaves and running the ECO again takes about 75
+  minutes with its sign-off.
+- The ECO's routing rules: 4 M6 spacing markers between `eco_net_105`, a
+  scan repeater wire that runs 65 um east at y 106 um, and
+  `nqe_clock_trunk_2_net` (r29). The ECO's detailed route laid it beside
+  the trunk, which sign-off holds to the LEF's spacing for wide wires, as
+  the earlier ECOs' routes did with frozen nets (r26, r27). Keeping new
+  wires off the trunk's neighbouring tracks has not been tried.
+- The committed flow has not run in one piece from a clean checkout: r28
+  ran two steps by hand with the commands that the recipes now run, and r29
+  continued from r28's stage results. One `make signoff` of the present
+  flow takes about five hours (r27).
+- The trim and swap sessions read wrong worst-slack figures after
+  `swapMaster` on a database timed from a SPEF (-1,267.9 ps in r29's trim,
+  -523.8 ps in r28's swaps, with no failing endpoint); each stage extracts
+  again after its swaps and reports those figures. The cause was not found.
+- With both corners loaded the flow's sessions take the port budgets'
+  reference at another pin than sign-off does one corner at a time, so
+  their setup figures on input and output paths read up to 27 ps lower
+  (r29's trim trial: -24.1 ps in the flow, +3.1 ps at SS alone).
 
 ## Building and testing
 
@@ -141,11 +155,11 @@ Other targets:
 | Target | What it does |
 | --- | --- |
 | `make bench` | the testbench on the RTL through `signoff` |
-| `make synth`, `make floorplan`, `make gpl`, `make place`, `make cts`, `make grt`, `make route`, `make closure`, `make fix`, `make final` | the flow stages, in `build/flow` (detailed routing at `ROUTE_CORES`, 12 threads); `closure` runs `CLOSURE_ROUNDS` rounds of repair on the extracted routed design, each routing the changed nets again; `fix` is a scripted ECO on the closed route that mends the nets over 288 ps of slew and routes the clock trunk at the deck's spacing (`flow/fix.tcl`), then gives cells on paths under 5 ps of slack their SLVT twin (`flow/fix_swap.tcl`) |
+| `make synth`, `make floorplan`, `make gpl`, `make place`, `make cts`, `make grt`, `make route`, `make closure`, `make fix`, `make trim`, `make final` | the flow stages, in `build/flow` (detailed routing at `ROUTE_CORES`, 12 threads); `closure` runs `CLOSURE_ROUNDS` rounds of repair on the extracted routed design, each routing the changed nets again; `fix` is a scripted ECO on the closed route that mends the nets over 288 ps of slew and routes the clock trunk at the deck's spacing (`flow/fix.tcl`), then gives cells on paths under 5 ps of slack their SLVT twin (`flow/fix_swap.tcl`); `trim` then gives the clock cells of the latest sinks their SLVT twin (`flow/clock_trim.tcl`) |
 | `make signoff` | the flow to GDS from a clean checkout, then the whole `signoff run --record` and the project's own checks, beside the ECO and its sign-off (`eco-signoff`), outside CI; stage times are in the run records |
 | `make check-clock-grt` | clock insertion and skew on the global route, ahead of the detailed route |
 | `make eco-rtl`, `make eco-test` | the coalescing-disable patch applied to a copy of the tree in `build/eco/src`, and its directed test on the frozen and patched RTL |
-| `make eco` | the ECO on the routed database: patched synthesis, comparison, patch in the kept room, route, GDS and slack (`ECO_ODB`) |
+| `make eco` | the ECO on the routed database: patched synthesis, comparison, the change as gates (`flow/eco/edit.tcl`) with its proof, route, SLVT swaps, GDS and slack (`ECO_ODB`) |
 | `make views` | the hand-off views in `build/views` from the routed database named by `VIEWS_ODB` (doc/integration.rst, Views) |
 | `make check-floorplan` | floorplan, pin, layer, supply and scan rules on the placed database |
 | `make model`, `make model-faults` | the Murphi protocol and pipeline models, and their seeded faults |
@@ -157,11 +171,11 @@ A stage reruns when the content of its inputs changes, not their dates.
 
 CI is one chain, the flow to global placement, with the function checks, the
 model tests and then the checks on the placed database beside it. In a
-rehearsal of `.ci/run` in a fresh clone of commit 3838ddf with an empty
-HOME, beside r28's closure, the whole run took 914 s (15.2 minutes), the
-flow 827 s of it and the function checks 279 s. The chain cannot stop
-earlier, because the scan chains are stitched after global placement and
-the scan rules judge them.
+rehearsal of `.ci/run` in a fresh clone of commit 4f3a28d with an empty
+HOME, beside r29's ECO route and its sign-off, the whole run took 1,135 s
+(18.9 minutes), the flow 1,058 s of it and the function checks 305 s. The
+chain cannot stop earlier, because the scan chains are stitched after
+global placement and the scan rules judge them.
 
 ## Tools
 

@@ -93,11 +93,10 @@ for {set vector 0} {$vector < $vectors} {incr vector} {
 set config_spot [edit_centre [list [edit_instance u_config.own_valid] [edit_instance u_poster.held\[0\]\[63\]]]]
 
 # Each new flop sits beside a register of a free clock leaf near its vector,
-# one new flop on a leaf, so that the leaf's wire gains a pin and no branch
-# (flops placed at their vectors, up to 61 um from their leaves' drivers,
-# read up to 76.1 ps of clock slew at TT in r29, against 60). The flop's
-# output and D gate reach the vector over data wires. Pairs of flop and leaf
-# are taken nearest first.
+# one new flop on a leaf, so that the leaf's wire gains a pin and no long
+# branch, whose slew would break the clock slew limit. The flop's output and
+# D gate reach the vector over data wires. Pairs of flop and leaf are taken
+# nearest first.
 set leaf_pairs {}
 dict for {name flop} $new_flops {
     if {[regexp {disabled\[(\d+)\]} $name -> vector]} {
@@ -176,9 +175,9 @@ dict for {name flop} $new_flops {
         incr index
     }
 }
-# A wire from far away gets a repeater every edit_repeat um. A chain that
-# passes far from the coalescer still takes its share over such a wire; a
-# flop's own output over 300 um read 895 ps of slew at SS.
+# A wire from far away gets a repeater every edit_repeat um, so that its
+# slew stays within the limit. A chain that passes far from the coalescer
+# still takes its share over such a wire.
 proc edit_link {net load from to name} {
     global dbu
     lassign $from from_x from_y
@@ -194,8 +193,7 @@ proc edit_link {net load from to name} {
     attach $load $net
 }
 # A new flop hangs on another clock leaf than the flop before it on the
-# chain, so its scan input gets a buffer beside it for hold (r29 read
-# -2.2 ps at FF on one such input without it).
+# chain, so its scan input gets a buffer beside it for hold.
 proc edit_scan_input {net flop name} {
     set buffered [edit_gate BUFx2_ASAP7_75t_R $name [list A $net] [dict get $::edit_spots $flop]]
     attach [$flop findITerm SI] $buffered
@@ -245,8 +243,8 @@ while {[llength $left]} {
 puts [format "eco: new flops stitched into chains %.1f um from their neighbour at most, %d scan repeaters" \
     [expr {double([tcl::mathfunc::max {*}$stitch_distances]) / $dbu}] $repeaters]
 
-# Scan enable comes from the nearest old flop. Taken from the flop before on
-# the chain, which can lie far away, it left 103 SE pins over the slew limit.
+# Scan enable comes from the nearest old flop, since the flop before on the
+# chain can lie far away.
 set created_set {}
 foreach inst [dict values $new_flops] {
     dict set created_set $inst 1
@@ -290,7 +288,8 @@ set reset_driver $inst
 puts "eco: internal reset on [$reset_root getName], driven by [[$reset_driver getMaster] getName]"
 
 # The reset reaches the new gates over repeaters from its driver at the
-# south-west corner. One buffer there drove 120 um and read 377 ps of slew.
+# south-west corner, since one buffer there cannot drive the distance within
+# the slew limit.
 set points {}
 for {set vector 0} {$vector < $vectors} {incr vector} {
     lappend points {*}$registers($vector)

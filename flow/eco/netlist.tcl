@@ -1,7 +1,6 @@
 namespace eval eco {
     variable width 65536
     variable anchors {}
-    variable forced {}
     variable colors {}
     variable models {}
 }
@@ -12,7 +11,7 @@ namespace eval eco {
 # from 64-bit words in halves, since Tcl parses a long number in quadratic
 # time; for the same reason a value is never turned into a string.
 # The words are the AES-128-CTR key stream of ECO_SEED, so that a run with the
-# same seed draws the same patterns and finds the same substitutions.
+# same seed draws the same patterns.
 proc eco::random_bits {} {
     variable width
     variable source
@@ -44,49 +43,13 @@ proc eco::key {value} {
     return [format %llx [expr {$value & 0xffffffffffffffffffffffffffffffff}]]
 }
 
+# the random vector of a flop's key, drawn once a session
 proc eco::anchor {key} {
     variable anchors
-    variable forced
     if {![dict exists $anchors $key]} {
-        set value [random_bits]
-        if {[dict exists $forced $key]} {
-            dict for {bit level} [dict get $forced $key] {
-                if {$level} {
-                    set value [expr {$value | (1 << $bit)}]
-                } else {
-                    set value [expr {$value & ~(1 << $bit)}]
-                }
-            }
-        }
-        dict set anchors $key $value
+        dict set anchors $key [random_bits]
     }
     return [dict get $anchors $key]
-}
-
-# Patterns that an earlier attempt's proof found (flow/eco/counterexample.py),
-# as lines of "BIT LEVEL KEY": each key takes that level at that bit of its
-# random vector, so that the comparison, the substitution search and the
-# check all draw them. Returns the number of lines.
-proc eco::force_patterns {path} {
-    variable forced
-    variable width
-    set file [open $path]
-    set count 0
-    while {[gets $file line] >= 0} {
-        if {![regexp {^(\d+) ([01]) (\S.*)$} $line -> bit level key] || $bit >= $width} {
-            close $file
-            error "eco: unparsed pattern line in $path: $line"
-        }
-        dict set forced $key $bit $level
-        # a new flop is pair:NAME in the proof and the check, which pair it
-        # with its database twin, and new:NAME in the search
-        if {[string match pair:* $key]} {
-            dict set forced new:[string range $key 5 end] $bit $level
-        }
-        incr count
-    }
-    close $file
-    return $count
 }
 
 proc eco::color_value {key} {

@@ -1,7 +1,12 @@
+# The coalescing-disable ECO on the routed database, as far as the global
+# route: the routed database and the patched netlist are compared, the
+# change that flow/eco/edit.tcl writes as gates is made, the result is
+# checked on random patterns and proven equal to the patched netlist at every
+# endpoint, and the new cells are placed at the spots that the edit gave
+# them, legalized with every other cell locked, and sized.
 source flow/eco/netlist.tcl
 source flow/eco/compare.tcl
 source flow/eco/prove.tcl
-source flow/eco/place.tcl
 
 proc lap {step} {
     global lap_start
@@ -19,9 +24,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set results $::env(ECO_RESULTS)
-# With ECO_EDIT set, the change is the gates that script writes, and no
-# search runs; the proof below holds it to the patched netlist as well.
-set edit_mode [expr {[info exists ::env(ECO_EDIT)] && $::env(ECO_EDIT) ne ""}]
 
 # cells of the routed database, to count what the ECO changes
 set snapshot [open $results/0_cells.txt w]
@@ -39,12 +41,6 @@ set frozen_src [dict get [eco::read_verilog_netlist $::env(ECO_FROZEN_NETLIST)] 
 puts "eco: routed database [dict size [dict get $old flops]] flops, [dict size [dict get $old gates]] gate outputs"
 puts "eco: patched netlist [dict size [dict get $new flops]] flops, [dict size [dict get $new gates]] gate outputs"
 lap "reading"
-
-# Patterns on which an earlier attempt's proof found the patch wrong
-# (flow/eco/counterexample.py); every comparison below draws them.
-if {[file exists $results/1_patch_patterns.txt]} {
-    puts "eco: [eco::force_patterns $results/1_patch_patterns.txt] bits of earlier counterexamples drawn"
-}
 
 # source lines that the patch leaves in place
 set maps {}
@@ -87,126 +83,6 @@ source flow/layer_rc.tcl
 set ::clock_tree_built 1
 read_sdc constraints/nqe_func.sdc
 set_propagated_clock [all_clocks]
-if {$edit_mode} {
-    set substitutions {}
-    set remaining {}
-} else {
-    # Timing windows of the routed nets at SS on the functional constraints: the
-    # worst arrival at each driver, and the required time that its worst setup
-    # slack leaves. The substitution search reads them from dicts, since a timing
-    # query per candidate was far too slow (19 substitutions in 13 minutes).
-    if {[eco::routed $block]} {
-        if {![file exists $::env(ECO_INPUT_SPEF)]} {
-            error "eco: no SPEF $::env(ECO_INPUT_SPEF) for the routed database"
-        }
-        read_spef $::env(ECO_INPUT_SPEF)
-        puts "eco: timing windows on $::env(ECO_INPUT_SPEF)"
-    } else {
-        estimate_parasitics -placement
-        puts "eco: timing windows on the placement estimate"
-    }
-    puts [format "eco: setup %.1f ps, TNS %.1f ps at SS before the patch" [worst_slack -max] [total_negative_slack -max]]
-
-    set odb_names {}
-    foreach net [$block getNets] {
-        dict set odb_names [string map {\\ ""} [$net getName]] [$net getName]
-    }
-    set port_nets {}
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
-            dict set port_nets [string map {\\ ""} [[$bterm getNet] getName]] 1
-        }
-    }
-
-    # Nets driven by a port take the latest arrival and the earliest required
-    # time of their loads.
-    set ::eco::arrival {}
-    set ::eco::required {}
-    foreach pin [get_pins -hierarchical *] {
-        set sta_net [$pin net]
-        if {$sta_net eq "NULL"} continue
-        set name [get_full_name $sta_net]
-        set driver [$pin is_driver]
-        if {!$driver && ![dict exists $port_nets $name]} continue
-        if {![dict exists $odb_names $name]} continue
-        set net [dict get $odb_names $name]
-        set rise [sta::pin_property $pin arrival_max_rise]
-        set fall [sta::pin_property $pin arrival_max_fall]
-        set slack [sta::pin_property $pin slack_max]
-        set times {}
-        foreach time [list $rise $fall] {
-            if {[string is double -strict $time] && abs($time) < 1e20} {
-                lappend times $time
-            }
-        }
-        if {![llength $times]} continue
-        set time [tcl::mathfunc::max {*}$times]
-        if {!$driver && [dict exists $::eco::arrival $net]} {
-            set time [expr {max($time, [dict get $::eco::arrival $net])}]
-        }
-        dict set ::eco::arrival $net $time
-        if {[string is double -strict $slack] && abs($slack) < 1e20} {
-            set due [expr {$time + $slack}]
-            if {!$driver && [dict exists $::eco::required $net]} {
-                set due [expr {min($due, [dict get $::eco::required $net])}]
-            }
-            dict set ::eco::required $net $due
-        }
-    }
-
-    # a new flop's output arrives at the median clock-to-Q arrival of the flops
-    set flop_times {}
-    dict for {name record} [dict get $old flops] {
-        foreach net [dict values [lindex $record 3]] {
-            if {[dict exists $::eco::arrival $net]} {
-                lappend flop_times [dict get $::eco::arrival $net]
-            }
-        }
-    }
-    if {![llength $flop_times]} {
-        error "eco: no arrival at any flop output"
-    }
-    set ::eco::clock_to_q [lindex [lsort -real $flop_times] [expr {[llength $flop_times] / 2}]]
-    set ::eco::stage [expr {[info exists ::env(ECO_STAGE_PS)] ? $::env(ECO_STAGE_PS) : 30}]
-    set ::eco::margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 40}]
-    set ::eco::bound [expr {[info exists ::env(ECO_TIMING_BOUND)] ? $::env(ECO_TIMING_BOUND) : 0}]
-    puts "eco: timing bound [expr {$::eco::bound ? "on" : "off"}]"
-    puts [format "eco: timing windows of %d nets, %d with a required time; clock to Q %.1f ps, %s ps a gate, %s ps margin" \
-        [dict size $::eco::arrival] [dict size $::eco::required] $::eco::clock_to_q $::eco::stage $::eco::margin]
-    lap "timing windows"
-
-    set substitutions [eco::rectify $old $new $pairs $changed $::env(ECO_SEARCH_FLIPS)]
-    lap "substitution search"
-    # Endpoints that an earlier attempt's check found wrong after a substitution
-    # (flow/eco.mk lists them in 1_patch_copy.txt) get a copy of their cone.
-    set forced {}
-    if {[file exists $results/1_patch_copy.txt]} {
-        set file [open $results/1_patch_copy.txt]
-        foreach line [split [string trim [read $file]] \n] {
-            if {[llength $line]} {
-                dict set forced $line 1
-            }
-        }
-        close $file
-        puts "eco: [dict size $forced] endpoints copied whole after an earlier check"
-    }
-    set report [open $results/1_patch_endpoints.txt w]
-    set remaining {}
-    foreach change $changed {
-        lassign $change kind name pin net
-        set id [list $kind [expr {$kind eq "flop" ? [dict get $pairs $name] : $name}] $pin]
-        if {[dict exists $::eco::mended $id] && ![dict exists $forced [list $kind $name $pin]]} {
-            puts $report "$change mended"
-        } else {
-            puts $report "$change copied"
-            lappend remaining $change
-        }
-    }
-    dict for {target substitution} $substitutions {
-        puts $report "substitution $target $substitution"
-    }
-    close $report
-}
 
 # the room kept for the change, east of the MSI-X macros
 set msix_east 0
@@ -376,144 +252,38 @@ proc scan_chains {} {
     return $chains
 }
 
-proc distance_to_room {x y} {
-    global room_x room_y
-    return [expr {abs($x - $room_x) + abs($y - $room_y)}]
-}
-
 set room_x [expr {($room_left + $room_right) / 2}]
 set room_y [expr {($room_bottom + $room_top) / 2}]
 
-# Chain lengths count the flops that the patch removes. Each new flop goes to
-# the shortest chain at that point, so that the chains stay within one flop.
+# Chain lengths count the flops that the patch removes.
 set chains [scan_chains]
 set removed_names {}
 foreach name $removed {
     dict set removed_names $name 1
 }
 set lengths {}
-set chain_of {}
-set index 0
 foreach flops $chains {
     set count 0
     foreach inst $flops {
-        set name [string map {\\ ""} [$inst getName]]
-        dict set chain_of $name $index
-        if {![dict exists $removed_names $name]} {
+        if {![dict exists $removed_names [string map {\\ ""} [$inst getName]]]} {
             incr count
         }
     }
     lappend lengths $count
-    incr index
 }
 puts "eco: scan chains before the patch: [lmap flops $chains {llength $flops}] flops"
 
-# the flop of each chain nearest the room whose scan output can take a new flop
-set anchors {}
-foreach flops $chains {
-    set ranked {}
-    foreach inst $flops {
-        if {[dict exists $removed_names [string map {\\ ""} [$inst getName]]]} continue
-        lassign [$inst getLocation] x y
-        lappend ranked [list [distance_to_room $x $y] $inst]
-    }
-    set anchor ""
-    foreach entry [lsort -integer -index 0 $ranked] {
-        if {[llength [scan_hops [[[lindex $entry 1] findITerm QN] getNet]]] == 1} {
-            set anchor [lindex $entry 1]
-            break
-        }
-    }
-    if {$anchor eq ""} {
-        error "eco: no flop of scan chain [llength $anchors] can take a new flop"
-    }
-    lappend anchors $anchor
-}
-
-# Clock leaves: the nets that drive clock pins of flops, by clock source, with
-# their pin count and the distance of their driver from the room.
+# Clock leaves: the nets that drive clock pins of flops, by clock source,
+# with their pin count.
 set leaves {}
 dict for {old_name old_source} $old_clocks {
     set net [[[dict get $instances $old_name] findITerm CLK] getNet]
     if {$net eq "NULL" || [dict exists $leaves $old_source [$net getName]]} continue
-    set place ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            set place [[$iterm getInst] getLocation]
-        }
-    }
-    if {$place eq ""} {
-        set place [[dict get $instances $old_name] getLocation]
-    }
-    dict set leaves $old_source [$net getName] [list [llength [$net getITerms]] [distance_to_room {*}$place]]
+    dict set leaves $old_source [$net getName] [llength [$net getITerms]]
 }
 
-# New flops of a clock source spread over its leaves nearest the room, one
-# on a leaf. A leaf that drives all of them was 161.6 ps of clock slew at TT
-# (r19), and two on a leaf of 21 or 22 pins 65.7 ps (r21).
-set flops_by_source {}
-foreach name $added {
-    set source [eco::clock_source $new $new_sources [lindex [dict get $new flops $name] 1]]
-    dict lappend flops_by_source $source $name
-}
-set leaf_of {}
-dict for {source names} $flops_by_source {
-    if {![dict exists $leaves $source]} {
-        error "eco: no flop of the routed database has the clock source $source of [lindex $names 0]"
-    }
-    set nearest [lrange [lsort -real -index 2 [lmap {leaf record} [dict get $leaves $source] { list $leaf {*}$record }]] 0 [expr {[llength $names] - 1}]]
-    if {[llength $nearest] < [llength $names]} {
-        error "eco: [llength $names] new flops on $source, which has only [llength $nearest] clock leaves"
-    }
-    set taken {}
-    foreach name $names {
-        set best ""
-        foreach entry $nearest {
-            lassign $entry leaf pins distance
-            set count [expr {[dict exists $taken $leaf] ? [dict get $taken $leaf] : 0}]
-            if {$count >= 1} continue
-            set load [expr {$pins + $count}]
-            if {$best eq "" || $load < [lindex $best 1]} {
-                set best [list $leaf $load]
-            }
-        }
-        dict incr taken [lindex $best 0]
-        dict set leaf_of $name [lindex $best 0]
-    }
-    dict for {leaf count} $taken {
-        if {$edit_mode} break
-        set record [dict get $leaves $source $leaf]
-        puts [format "eco: clock leaf %s (%d pins, %.1f um from the room) takes %d new flops" \
-            $leaf [lindex $record 0] [expr {double([lindex $record 1]) / $dbu}] $count]
-    }
-}
-
-# new flops with their scan twin, inserted after the anchor of the shortest chain
-set flop_outputs {}
-dict for {name record} [dict get $new flops] {
-    dict for {pin net} [lindex $record 3] {
-        dict set flop_outputs $net [list $name $pin]
-    }
-}
-set block_outputs {}
-dict for {name record} [dict get $new blocks] {
-    dict for {pin net} [lindex $record 2] {
-        dict set block_outputs $net [list $name $pin]
-    }
-}
-# The new flops take their scan enable from one buffer in the room, fed from
-# the scan enable net of the anchor nearest the room. In r21's ECO each took
-# the net of its own anchor, which drew 16 scan enable nets into the room and
-# left up to 604 ps of slew at SE pins on them.
-if {[llength $added] && !$edit_mode} {
-    set ranked [lmap anchor $anchors { list [distance_to_room {*}[$anchor getLocation]] $anchor }]
-    set nearest_anchor [lindex [lsort -integer -index 0 $ranked] 0 1]
-    set scan_enable_buffer [new_instance $::env(ECO_SCAN_ENABLE_BUFFER) eco_scan_enable_buffer]
-    attach [$scan_enable_buffer findITerm A] [[$nearest_anchor findITerm SE] getNet]
-    set scan_enable_net [new_net]
-    attach [$scan_enable_buffer findITerm Y] $scan_enable_net
-    puts "eco: new flops take their scan enable from a $::env(ECO_SCAN_ENABLE_BUFFER) on [[[$nearest_anchor findITerm SE] getNet] getName]"
-}
+# New flops with their scan twin; the edit gives each its clock leaf, scan
+# input and scan enable.
 set new_flops {}
 foreach name $added {
     lassign [dict get $new flops $name] master clock ends outs
@@ -527,7 +297,6 @@ foreach name $added {
         set inst_name eco$name
     }
     set inst [new_instance $master $inst_name]
-    attach [$inst findITerm CLK] [$block findNet [dict get $leaf_of $name]]
     foreach pin [dict keys $outs] {
         attach [$inst findITerm $pin] [new_net]
     }
@@ -538,197 +307,11 @@ foreach name $added {
         attach [$inst findITerm QN] [new_net]
     }
     dict set new_flops $name $inst
-    # the edit stitches its flops beside the flops they sit near
-    if {$edit_mode} continue
-    set chain [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
-    set anchor [lindex $anchors $chain]
-    set output [[$anchor findITerm QN] getNet]
-    foreach iterm [scan_hops $output] {
-        attach $iterm [[$inst findITerm QN] getNet]
-    }
-    attach [$inst findITerm SI] $output
-    attach [$inst findITerm SE] $scan_enable_net
-    lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
 }
 
-# A net of the routed database can serve for a net of the new netlist with
-# the same value, except after a substitution, where it would close a loop.
-# Nets that are almost always 0 or 1 are not shared, because two such
-# functions can agree on every random pattern and still differ.
-proc shared_net {net} {
-    if {![info exists ::eco::new_value($net)] || ![eco::balanced $::eco::new_value($net)]} {
-        return ""
-    }
-    foreach twin [eco::twins_of $::eco::new_value($net)] {
-        if {[dict exists $::unshared [list $net $twin]]} continue
-        if {![dict exists $::eco::downstream $twin] && [$::block findNet $twin] ne "NULL"} {
-            return $twin
-        }
-    }
-    return ""
-}
-
-# the net of the routed database that carries a net of the new netlist,
-# copying its cone where nothing carries it yet
-proc realize {net} {
-    global new block instances pairs new_flops flop_outputs block_outputs gate_copies realized
-    if {[dict exists $realized $net]} {
-        return [dict get $realized $net]
-    }
-    if {[dict exists [dict get $new inputs] $net]} {
-        set result [[$block findBTerm $net] getNet]
-    } elseif {[dict exists $flop_outputs $net]} {
-        lassign [dict get $flop_outputs $net] name pin
-        set inst [expr {[dict exists $pairs $name] ? [dict get $instances [dict get $pairs $name]] : [dict get $new_flops $name]}]
-        set result [[$inst findITerm $pin] getNet]
-        if {$result eq "NULL"} {
-            set result [new_net]
-            attach [$inst findITerm $pin] $result
-        }
-    } elseif {[dict exists $block_outputs $net]} {
-        lassign [dict get $block_outputs $net] name pin
-        set result [[[dict get $instances $name] findITerm $pin] getNet]
-    } elseif {[set twin [shared_net $net]] ne ""} {
-        set result [$block findNet $twin]
-        dict set ::shares $net $twin
-    } elseif {[dict exists [dict get $new gates] $net]} {
-        lassign [dict get [dict get $new gates] $net] master pin inputs name
-        if {![dict exists $gate_copies $name]} {
-            set inst [new_instance $master eco$name]
-            dict set gate_copies $name $inst
-            foreach input_pin [lindex [dict get [eco::model $master] gates $pin] 1] input $inputs {
-                attach [$inst findITerm $input_pin] [realize $input]
-            }
-        }
-        set inst [dict get $gate_copies $name]
-        set result [[$inst findITerm $pin] getNet]
-        if {$result eq "NULL"} {
-            set result [new_net]
-            attach [$inst findITerm $pin] $result
-        }
-    } else {
-        error "eco: net $net of the patched netlist has no driver"
-    }
-    dict set realized $net $result
-    return $result
-}
-set gate_copies {}
-set realized {}
-# Routed nets that serve for a net of the patched netlist, proven with the
-# endpoints. A pair that an earlier attempt's proof found different
-# (1_patch_unshared.txt) is not shared again.
-set shares {}
-set unshared {}
-if {[file exists $results/1_patch_unshared.txt]} {
-    set file [open $results/1_patch_unshared.txt]
-    foreach line [split [string trim [read $file]] \n] {
-        if {[llength $line]} {
-            dict set unshared $line 1
-        }
-    }
-    close $file
-    puts "eco: [dict size $unshared] shared nets barred after an earlier proof"
-}
-
-# Loads of the substituted nets are taken before any copy is made, since a
-# copy may read a substituted net where it carries the value it had. Clock and
-# scan pins stay, because the comparison leaves them out.
-set target_loads {}
-dict for {target substitution} $substitutions {
-    set loads {}
-    foreach iterm [[$block findNet $target] getITerms] {
-        if {[$iterm getIoType] ne "OUTPUT" && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
-            lappend loads $iterm
-        }
-    }
-    dict set target_loads $target $loads
-}
-
-if {$edit_mode} {
-    if {[catch {source $::env(ECO_EDIT)} message]} {
-        puts $::errorInfo
-        error "eco: the edit failed: $message"
-    }
-    set flop_cells [dict size $new_flops]
-    set substitution_cells [expr {[llength $created] - $flop_cells}]
-} else {
-    foreach name $added {
-        dict for {pin net} [lindex [dict get $new flops $name] 2] {
-            attach [[dict get $new_flops $name] findITerm $pin] [realize $net]
-        }
-    }
-    set flop_cells [llength $created]
-
-    # A substituted net hands its loads to the new function, or to a new gate
-    # that combines it with the new function.
-    set inverters 0
-    set inverted_inputs {}
-    set combiners 0
-    dict for {target substitution} $substitutions {
-        lassign $substitution sources inverted operation
-        set net [$block findNet $target]
-        set loads [dict get $target_loads $target]
-        set ports [$net getBTerms]
-        set inputs {}
-        foreach source $sources flip $inverted {
-            set input [realize $source]
-            if {$flip && $operation ne "xor"} {
-                if {![dict exists $inverted_inputs $source]} {
-                    set inverter [new_instance INVx1_ASAP7_75t_R eco_inverter_[incr inverters]]
-                    attach [$inverter findITerm A] $input
-                    dict set inverted_inputs $source [new_net]
-                    attach [$inverter findITerm Y] [dict get $inverted_inputs $source]
-                }
-                set input [dict get $inverted_inputs $source]
-            }
-            lappend inputs $input
-        }
-        if {$operation eq "replace"} {
-            set replacement [lindex $inputs 0]
-        } else {
-            set count [expr {[llength $inputs] + 1}]
-            set master [dict get {or,2 OR2x2 or,3 OR3x1 or,4 OR4x1 and,2 AND2x2 and,3 AND3x1 and,4 AND4x1 xor,2 XOR2x1} $operation,$count]
-            if {$operation eq "xor" && [lindex $inverted 0]} {
-                set master XNOR2x1
-            }
-            set gate [new_instance ${master}_ASAP7_75t_R eco_gate_[incr combiners]]
-            foreach pin {A B C D} input [list $net {*}$inputs] {
-                if {$input ne ""} {
-                    attach [$gate findITerm $pin] $input
-                }
-            }
-            set replacement [new_net]
-            attach [$gate findITerm Y] $replacement
-        }
-        foreach iterm $loads {
-            attach $iterm $replacement
-        }
-        foreach bterm $ports {
-            $bterm disconnect
-            $bterm connect $replacement
-            dict set orphaned $target 1
-        }
-    }
-
-    set substitution_cells [expr {[llength $created] - $flop_cells}]
-
-    foreach change $remaining {
-        lassign $change kind name pin net
-        switch $kind {
-            flop {
-                attach [[dict get $instances [dict get $pairs $name]] findITerm $pin] [realize $net]
-            }
-            block {
-                attach [[dict get $instances $name] findITerm $pin] [realize $net]
-            }
-            port {
-                set bterm [$block findBTerm $name]
-                dict set orphaned [[$bterm getNet] getName] 1
-                $bterm disconnect
-                $bterm connect [realize $net]
-            }
-        }
-    }
+if {[catch {source flow/eco/edit.tcl} message]} {
+    puts $::errorInfo
+    error "eco: the edit failed: $message"
 }
 
 # Removed flops leave the chain: what follows one on the chain takes its scan input.
@@ -806,8 +389,7 @@ while {[llength $work]} {
         odb::dbNet_destroy $net
     }
 }
-puts "eco: [llength $created] cells added ($flop_cells for the new flops, $substitution_cells for substitutions,\
-    [expr {[llength $created] - $flop_cells - $substitution_cells}] for [llength $remaining] copied endpoints), $deleted cells removed"
+puts "eco: [llength $created] cells added ([dict size $new_flops] of them new flops), $deleted cells removed"
 lap "netlist edit"
 
 set lengths [lmap flops [scan_chains] {llength $flops}]
@@ -841,163 +423,52 @@ set patched [eco::read_database $block]
 set ::eco::anchors {}
 lassign [eco::changes $patched $new $verify_pairs [eco::sources $patched] $new_sources] left extra missing
 if {[llength $left] || [llength $extra] || [llength $missing]} {
-    # The substitution search and this check each draw their own random
-    # patterns, so a substitution can pass the first and fail here (r16: two
-    # coalescer count bits). Such endpoints are listed, and flow/eco.mk runs
-    # the patch again with their cones copied (exit status 3).
-    set file [open $results/1_patch_differs.txt w]
     foreach change $left {
         puts "eco: differs at $change"
-        puts $file [lrange $change 0 2]
     }
-    close $file
-    puts "eco: the patched database still differs from the patched netlist at [llength $left] endpoints"
-    if {[llength $left] && ![llength $extra] && ![llength $missing]} {
-        exit [expr {$edit_mode ? 1 : 3}]
-    }
-    error "eco: [llength $extra] flops only in the database, [llength $missing] only in the netlist"
+    error "eco: the patched database differs from the patched netlist at [llength $left] endpoints;\
+        [llength $extra] flops only in the database, [llength $missing] only in the netlist"
 }
 puts "eco: the patched database matches the patched netlist at every endpoint on fresh patterns"
 lap "check"
 
-# The same formally (flow/eco/prove.tcl). For each endpoint not proven
-# equal, SAT gives a pattern on which the two differ
-# (flow/eco/counterexample.py); the next attempt draws those patterns, so its
-# search no longer takes the substitutions that fail on them. An endpoint
-# without such a pattern gets its cone copied in the next attempt. Shared nets
-# not proven equal to the net they serve for are barred from sharing. Either
-# way the patch exits with status 3, and flow/eco.mk runs it again.
-set extra {}
-dict for {net twin} $shares {
-    lappend extra [list [list $net $twin] $twin $net]
-}
-set differs [eco::prove $patched $new $verify_pairs $results/prove $::env(ECO_PROVE_CONFLICTS) $extra]
-set output_of {}
-foreach change $differs output $::eco::prove_differing {
-    dict set output_of $change $output
-}
-set endpoints_left [lsearch -all -inline -not -index 0 $differs share]
-set shares_left [lsearch -all -inline -index 0 $differs share]
+# The same formally (flow/eco/prove.tcl); an endpoint not proven equal, or
+# undecided, fails the patch.
+set differs [eco::prove $patched $new $verify_pairs $results/prove $::env(ECO_PROVE_CONFLICTS)]
 lap "proof"
-if {[llength $endpoints_left]} {
-    set patterns $results/1_patch_patterns.txt
-    set first 0
-    if {[file exists $patterns]} {
-        set file [open $patterns]
-        while {[gets $file line] >= 0} {
-            if {![regexp {^(\d+) } $line -> bit]} {
-                close $file
-                error "eco: unparsed pattern line in $patterns: $line"
-            }
-            set first [expr {max($first, $bit + 1)}]
-        }
-        close $file
+if {[llength $differs]} {
+    foreach change $differs {
+        puts "eco: not proven at $change"
     }
-    set lines [exec python3 flow/eco/counterexample.py $results/prove $first $::env(ECO_THREADS) \
-        {*}[lmap change $endpoints_left { dict get $output_of $change }] 2>@ stderr]
-    set found {}
-    set file [open $patterns a]
-    foreach line [split $lines \n] {
-        if {[regexp {^# (d\d+) (\d+) \d+$} $line -> output bit]} {
-            dict set found $output $bit
-        } elseif {[regexp {^# d\d+ none$} $line]} {
-        } elseif {[regexp {^\d+ [01] \S} $line]} {
-            puts $file $line
-        } elseif {$line ne ""} {
-            close $file
-            error "eco: unparsed counterexample line: $line"
-        }
-    }
-    close $file
-    set file [open $results/1_patch_differs.txt w]
-    foreach change $endpoints_left {
-        set output [dict get $output_of $change]
-        if {[dict exists $found $output]} {
-            puts "eco: not proven at $change, counterexample at pattern [dict get $found $output]"
-        } else {
-            puts "eco: not proven at $change, no counterexample, cone copied next"
-            puts $file [lrange $change 0 2]
-        }
-    }
-    close $file
-    set file [open $results/1_patch_unshared.txt a]
-    foreach change $shares_left {
-        puts "eco: shared net not proven: [lindex $change 1]"
-        puts $file [lindex $change 1]
-    }
-    close $file
-    puts "eco: the patched database is not proven equal to the patched netlist at [llength $endpoints_left] endpoints, [dict size $found] counterexamples kept"
-    # kept to read the proof's counterexamples against
-    write_db $results/1_patch_unproven.odb
-    exit [expr {$edit_mode ? 1 : 3}]
+    error "eco: the patched database is not proven equal to the patched netlist at [llength $differs] endpoints"
 }
 puts "eco: the patched database is proven equal to the patched netlist at every endpoint"
+
 
 set row [lindex [$block getRows] 0]
 set row_height [[$row getSite] getHeight]
 set site_width [[$row getSite] getWidth]
 lassign [$row getOrigin] origin_x origin_y
-if {$edit_mode} {
-    # each new cell starts at the spot that the edit gave it, on a site
-    set core_area [$block getCoreArea]
-    foreach inst $created {
-        if {![dict exists $edit_spots $inst]} {
-            error "eco: the edit gave [$inst getName] no spot"
-        }
-        lassign [dict get $edit_spots $inst] x y
-        set x [expr {min(max($x, [$core_area xMin]), [$core_area xMax] - [[$inst getMaster] getWidth])}]
-        set y [expr {min(max($y, [$core_area yMin]), [$core_area yMax] - $row_height)}]
-        set x [expr {$origin_x + (($x - $origin_x) / $site_width) * $site_width}]
-        set y [expr {$origin_y + (($y - $origin_y) / $row_height) * $row_height}]
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
+# each new cell starts at the spot that the edit gave it, on a site
+set core_area [$block getCoreArea]
+foreach inst $created {
+    if {![dict exists $edit_spots $inst]} {
+        error "eco: the edit gave [$inst getName] no spot"
     }
-} else {
-    # New cells are spread over the room and legalized there, with every other
-    # cell locked, so that nothing else moves.
-    set first_x [expr {$origin_x + int(ceil(double($room_left - $origin_x) / $site_width)) * $site_width}]
-    set first_y [expr {$origin_y + int(ceil(double($room_bottom - $origin_y) / $row_height)) * $row_height}]
-    set step [expr {20 * $site_width}]
-    set x $first_x
-    set y $first_y
-    foreach inst $created {
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        incr x $step
-        if {$x > $room_right - $step} {
-            set x $first_x
-            incr y $row_height
-            if {$y > $room_top - $row_height} {
-                set y $first_y
-            }
-        }
-    }
-    # A new flop starts at the point of the room nearest the driver of its clock
-    # leaf, so that the leaf's wire into the room stays short.
-    dict for {name inst} $new_flops {
-        set driver ""
-        foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-            if {[$iterm getIoType] eq "OUTPUT"} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} continue
-        lassign [$driver getLocation] driver_x driver_y
-        set x [expr {min(max($driver_x, $first_x), $room_right - 2 * $step)}]
-        set x [expr {$origin_x + (($x - $origin_x) / $site_width) * $site_width}]
-        set y [expr {min(max($driver_y, $first_y), $room_top - 2 * $row_height)}]
-        set y [expr {$origin_y + (($y - $origin_y) / $row_height) * $row_height}]
-        $inst setLocation $x $y
-    }
-    # The other new cells then gather near the cells they connect to.
-    puts "eco: [eco::start_locations $block $created [dict values $new_flops] $room 5 $::env(ECO_PLACE_FANOUT)] start locations from connections"
-    puts "eco: [eco::spread_locations $block $created [dict values $new_flops] $room 4 2.0 $::env(ECO_ROOM_DENSITY)] cells moved to bins of the room with space"
+    lassign [dict get $edit_spots $inst] x y
+    set x [expr {min(max($x, [$core_area xMin]), [$core_area xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core_area yMin]), [$core_area yMax] - $row_height)}]
+    set x [expr {$origin_x + (($x - $origin_x) / $site_width) * $site_width}]
+    set y [expr {$origin_y + (($y - $origin_y) / $row_height) * $row_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
 }
 
-# The legalizer alone moved a few cells a row out of the room, so the new
-# cells of the search are fenced in, with every other cell locked.
+# the new cells are legalized with every other cell locked, so that nothing
+# else moves
 proc legalize_new_cells {} {
-    global block created room
+    global block created
+    if {![llength $created]} return
     set is_created {}
     foreach inst $created {
         dict set is_created $inst 1
@@ -1009,32 +480,16 @@ proc legalize_new_cells {} {
             lappend locked $inst
         }
     }
-    if {[llength $created] && $::edit_mode} {
-        detailed_placement
-    } elseif {[llength $created]} {
-        set region [odb::dbRegion_create $block eco_room]
-        odb::dbBox_create $region {*}$room
-        set group [odb::dbGroup_create $region eco_cells]
-        foreach inst $created {
-            $group addInst $inst
-        }
-        detailed_placement
-        odb::dbGroup_destroy $group
-        odb::dbRegion_destroy $region
-    }
+    detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
 }
 legalize_new_cells
 
-# The new cells come from synthesis at its smallest drives, and the copies
-# and substitutions reach into the room over long wires: r24's proven patch
-# missed setup by 755.7 ps at SS on the placement estimate, where the frozen
-# database reads -18.0 ps (the same estimate, 4 threads). Every other cell is
-# held, and the new cells alone are sized (drive and threshold voltage) by the
-# resizer on the placement estimate; nothing is buffered, so no cell lands
-# outside the room. The sized cells are legalized in the room again.
+# The new cells alone are sized (drive and threshold voltage) by the resizer
+# on the placement estimate, with every other cell held; nothing is
+# buffered. The sized cells are legalized again.
 if {$::env(ECO_SIZE) && [llength $created]} {
     set is_created {}
     foreach inst $created {
@@ -1051,69 +506,19 @@ if {$::env(ECO_SIZE) && [llength $created]} {
     estimate_parasitics -placement
     puts [format "eco: setup %.1f ps, TNS %.1f ps at SS on the placement estimate before sizing" [worst_slack -max] [total_negative_slack -max]]
     repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -setup_margin 0
-    puts [format "eco: setup %.1f ps, TNS %.1f ps at SS on the placement estimate after sizing" [worst_slack -max] [total_negative_slack -max]]
+    puts [format "eco: setup %.1f ps, TNS %.1f ps, hold %.1f ps at SS on the placement estimate after sizing" \
+        [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
     foreach inst $held {
         $inst setDoNotTouch 0
     }
     legalize_new_cells
     lap "sizing"
-
-    # Inserted gates lengthen paths of the frozen logic that had little to
-    # spare: r24's patch, sized, still missed by 182.7 ps on a path from
-    # u_tx.sent_vector through the coalescer's count logic, where the new OR
-    # gate in the room adds two wires of about 40 um. Combinational cells of
-    # the routed database on failing paths take their SLVT twin, whose cell
-    # has the same outline and pins, so that no wire changes; the sign-off
-    # counts each as resized. Sequential and clock cells stay.
-    set swapped 0
-    for {set round 1} {$round <= 4 && [worst_slack -max] < 0 && $swapped < $::env(ECO_SWAP_LIMIT)} {incr round} {
-        set candidates {}
-        foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-            foreach pin [[$path_end path] pins] {
-                set inst [sta::sta_to_db_inst [lindex [get_cells -of_objects $pin] 0]]
-                if {$inst eq "NULL" || [dict exists $is_created $inst] || [dict exists $candidates $inst]} continue
-                set master_name [[$inst getMaster] getName]
-                if {[dict get [eco::model $master_name] kind] ne "gate"} continue
-                if {![regsub {_ASAP7_75t_(R|L)$} $master_name {_ASAP7_75t_SL} twin_name]} continue
-                set twin [$db findMaster $twin_name]
-                if {$twin eq "NULL"} continue
-                set barred 0
-                foreach pattern $::env(ECO_DONT_USE) {
-                    if {[string match $pattern $twin_name]} {
-                        set barred 1
-                    }
-                }
-                if {$barred} continue
-                set clock_cell 0
-                foreach iterm [$inst getITerms] {
-                    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-                        set clock_cell 1
-                    }
-                }
-                if {$clock_cell} continue
-                dict set candidates $inst $twin
-            }
-        }
-        if {![dict size $candidates]} break
-        dict for {inst twin} $candidates {
-            if {$swapped >= $::env(ECO_SWAP_LIMIT)} break
-            $inst swapMaster $twin
-            incr swapped
-        }
-        puts [format "eco: swap round %d: %d cells of the routed database to SLVT, setup %.1f ps, TNS %.1f ps at SS on the placement estimate" \
-            $round $swapped [worst_slack -max] [total_negative_slack -max]]
-    }
-    puts [format "eco: setup %.1f ps, hold %.1f ps at SS on the placement estimate after %d swaps" [worst_slack -max] [worst_slack -min] $swapped]
-    lap "swaps"
 }
 
 set outside 0
 foreach inst $created {
     set box [$inst getBBox]
     if {[$box xMin] < $room_left || [$box xMax] > $room_right || [$box yMin] < $room_bottom || [$box yMax] > $room_top} {
-        if {!$edit_mode} {
-            puts "eco: [$inst getName] placed outside the room at [$box xMin] [$box yMin]"
-        }
         incr outside
     }
     foreach iterm [$inst getITerms] {
@@ -1122,11 +527,7 @@ foreach inst $created {
         }
     }
 }
-if {$edit_mode} {
-    puts "eco: $outside of [llength $created] new cells lie outside the room"
-} elseif {$outside} {
-    error "eco: $outside new cells outside the room"
-}
+puts "eco: $outside of [llength $created] new cells lie outside the room"
 
 # Wires of every net whose pins changed or moved go; the router connects them again.
 set stripped 0

@@ -1,14 +1,11 @@
 # Proof of the patch: every endpoint of the patched database against the
-# patched netlist, formally. Random patterns let a substituted net through
-# that agreed with its target on every pattern drawn and still differed
-# (r21: 51 coalescer registers of vectors 28, 30 and 31, behind a decode of a
-# seven-bit condition). Both netlists go into one combinational miter, with
+# patched netlist, formally, since random patterns can agree where two
+# functions differ. Both netlists go into one combinational miter, with
 # ports, block outputs and the states of paired flops as shared inputs; it is
 # written as Verilog, turned into an AIG by Yosys, and ABC's &fraig reduces
 # every output that it proves constant 0. An output it leaves, proven
-# different or undecided within the conflict limit, counts as differing, so
-# that the patch copies that endpoint's cone. A tool that fails stops the
-# patch.
+# different or undecided within the conflict limit, counts as differing. A
+# tool that fails stops the patch.
 
 namespace eval eco {
     variable prove_templates {}
@@ -101,10 +98,8 @@ proc eco::prove_input {key} {
 }
 
 # The endpoints, as eco::changes lists them, that are not proven equal:
-# {kind name pin net-in-new-netlist}. Each of `extra`, {name old-net new-net},
-# is proven too and listed as {share name {} new-net} if not proven. Their
-# miter outputs, in the same order, are left in eco::prove_differing.
-proc eco::prove {old new pairs work conflicts {extra {}}} {
+# {kind name pin net-in-new-netlist}.
+proc eco::prove {old new pairs work conflicts} {
     variable prove_inputs [dict create]
     file mkdir $work
     set old_keys {}
@@ -127,19 +122,6 @@ proc eco::prove {old new pairs work conflicts {extra {}}} {
     set body [open $work/miter_body.v w]
     set old_names [prove_netlist $body $old o $old_keys]
     set new_names [prove_netlist $body $new n $new_keys]
-    # the miter's names of both netlists' nets and of the inputs, to read a
-    # counterexample
-    set names [open $work/names.txt w]
-    dict for {net name} $old_names {
-        puts $names "o $name $net"
-    }
-    dict for {net name} $new_names {
-        puts $names "n $name $net"
-    }
-    dict for {key name} $prove_inputs {
-        puts $names "i $name $key"
-    }
-    close $names
 
     # endpoint pairs, as eco::changes takes them
     set endpoints {}
@@ -166,11 +148,6 @@ proc eco::prove {old new pairs work conflicts {extra {}}} {
         if {[string match scan_out* $port]} continue
         lappend endpoints [list port $port {} $net]
         lappend sides [list [dict get $old outputs $port] $net]
-    }
-    foreach item $extra {
-        lassign $item name before after
-        lappend endpoints [list share $name {} $after]
-        lappend sides [list $before $after]
     }
     # Each output is ORed with the input `guard`, so that none is a constant
     # unless it differs on every pattern; a proven output reduces to guard.
@@ -245,7 +222,6 @@ proc eco::prove {old new pairs work conflicts {extra {}}} {
         error "eco: prove: proven.aig has $outputs outputs and $latches latches for [llength $endpoints] endpoints"
     }
     set differs {}
-    variable prove_differing {}
     set proven 0
     for {set position 0} {$position < $outputs} {incr position} {
         set literal [string trim [gets $aig]]
@@ -262,7 +238,6 @@ proc eco::prove {old new pairs work conflicts {extra {}}} {
             incr proven
         } else {
             lappend differs [lindex $endpoints $position]
-            lappend prove_differing [format d%07d $position]
         }
     }
     close $aig

@@ -1,4 +1,5 @@
-read_db $::env(ECO_RESULTS)/[expr {[info exists ::env(ECO_ROUTE_INPUT)] ? $::env(ECO_ROUTE_INPUT) : "1_patch.odb"}]
+# detailed route of the patched nets, fill and supplies
+read_db $::env(ECO_RESULTS)/1_patch.odb
 set block [ord::get_db_block]
 set results $::env(ECO_RESULTS)
 
@@ -37,13 +38,13 @@ if {[file exists $retry]} {
 source [file join [file dirname [file normalize [info script]]] .. ndr_spacing.tcl]
 raise_ndr_spacing eco
 
-# The router laid a new wire 64 nm from the clock trunk's 96 nm wide M6 wire
-# and reported no marker (r29), where the spacing table asks 72 nm beside a
-# wire wider than 33 nm. Each net routed here whose global route uses M6 or
-# M7, the trunk's layers, takes a rule of the layer's width with that
+# The router can lay a new wire closer to the clock trunk's 96 nm wide M6
+# wire than the 72 nm that the spacing table asks beside a wire wider than
+# 33 nm, and report no marker. Each net routed here whose global route uses
+# M6 or M7, the trunk's layers, takes a rule of the layer's width with that
 # wide-wire spacing there, so that its own wires keep off the trunk; the
-# other layers keep their own rules (a spacing of 0). Given to every net to
-# route, the rule made the route about eight times slower (r30).
+# other layers keep their own rules (a spacing of 0). Nets that stay below M6
+# keep the default rule, which routes several times faster.
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set spaced [odb::dbTechNonDefaultRule_create $block eco_trunk_spacing]

@@ -1,21 +1,13 @@
 # Threshold-voltage swaps on the routed ECO database, on its own extraction
-# at SS. The patch times its swaps on the placement estimate, which read the
-# frozen database 23 ps worse than its extraction and the room's new nets
-# better than routed. Cells on failing paths take their SLVT twin, whose cell
-# has the same outline and pins, so that no wire changes: the ECO's own cells
-# first, since they count as added already, then combinational cells of the
-# frozen database, as long as the cells changed in all stay below
-# ECO_CHANGE_PCT_MAX percent of the database's cells. Sequential and clock
-# cells stay. The chosen masters go to 2_swap.txt for flow/eco/apply.tcl.
-#
-# On r25 the pass spent its budget of 257 frozen cells in five rounds and
-# ended at -73.2 ps on a path whose frozen decode cells (LVT and RVT) it had
-# not reached, while many of the patch's 800 swaps lay on paths with slack
-# to spare once routed. So the patch's swaps on cells whose worst slack on
-# the extraction is above ECO_REVERT_SLACK_PS go back to the frozen master
-# first, which takes them out of the count, and the frozen cells of each
-# round are taken by the number of failing endpoints whose worst path runs
-# through them, after the cells of the worst path itself.
+# at SS, since the patch's placement estimate does not read the routed wires.
+# Cells on failing paths take their SLVT twin, whose cell has the same
+# outline and pins, so that no wire changes: the ECO's own cells first, since
+# they count as added already, then combinational cells of the frozen
+# database, as long as the cells changed in all stay below ECO_CHANGE_PCT_MAX
+# percent of the database's cells. The frozen cells of each round are the
+# cells of the worst path, then those that the most failing endpoints' worst
+# paths run through. Sequential and clock cells stay. The chosen masters go
+# to 2_swap.txt for flow/eco/apply.tcl.
 source flow/eco/netlist.tcl
 
 foreach library $::env(ECO_LIBS) {
@@ -51,36 +43,6 @@ lassign [eco::count_changes $block $results/0_cells.txt] added removed resized m
 set budget [expr {int(floor($::env(ECO_CHANGE_PCT_MAX) / 100.0 * $total)) - ($added + $removed + $resized + $moved)}]
 puts [format "eco: swap: setup %.1f ps, TNS %.1f ps, hold %.1f ps at SS on the extraction; %d frozen cells may still change" \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] $budget]
-
-# the worst setup slack at any pin of a cell, in ps
-proc cell_slack {inst} {
-    set worst 1e30
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-        set slack [get_property $pin slack_max]
-        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
-            set worst $slack
-        }
-    }
-    return $worst
-}
-
-# the patch's swaps that the extraction does not need go back
-set reverted 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    set old_name [dict get $before $name]
-    set master_name [[$inst getMaster] getName]
-    if {$old_name eq $master_name} continue
-    if {![regsub {_ASAP7_75t_(R|L)$} $old_name {_ASAP7_75t_SL} twin_name] || $twin_name ne $master_name} continue
-    if {[cell_slack $inst] > $::env(ECO_REVERT_SLACK_PS)} {
-        $inst swapMaster [$db findMaster $old_name]
-        incr reverted
-    }
-}
-incr budget $reverted
-puts [format "eco: swap: %d of the patch's swaps back to the frozen master (worst slack above %s ps), setup %.1f ps, TNS %.1f ps; %d frozen cells may change" \
-    $reverted $::env(ECO_REVERT_SLACK_PS) [worst_slack -max] [total_negative_slack -max] $budget]
 
 # the SLVT twin of a combinational cell off the clock network, or ""
 proc slvt_twin {inst} {
@@ -173,8 +135,7 @@ puts [eco::count_line [eco::count_changes $block $results/0_cells.txt]]
 report_checks -path_delay max -digits 1
 
 # The extraction re-encodes the database's wires without the router's patch
-# shapes, and a database written from this session gave r26's sign-off 27,236
-# V1.M2.EN.2 markers all over the block. The masters chosen here go to
+# shapes, so no database is written here: the masters chosen go to
 # 2_swap.txt, and flow/eco/apply.tcl sets them on the routed database as
 # read.
 set file [open $results/2_swap.txt w]

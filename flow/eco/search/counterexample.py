@@ -14,6 +14,10 @@ substitution that fails on it is not taken again. A line
 output that SAT cannot set, which gives no pattern. An
 output whose SAT run fails or prints nothing parseable stops the script.
 
+No make target runs this script now. It runs at commit 086df66, where it
+stands as flow/eco/counterexample.py and flow/eco/patch.tcl's substitution
+search calls it; the paths above are those of that commit.
+
 usage: counterexample.py WORK FIRST_BIT JOBS OUTPUT [OUTPUT ...] > patterns
 """
 

@@ -1,3 +1,7 @@
+# No make target runs or sources this file now. It runs at commit 086df66,
+# where it stands as flow/eco/place.tcl and flow/eco/patch.tcl's substitution
+# search uses it.
+#
 # Start locations of the ECO's new cells in the kept room, before the
 # legalizer. Each new cell moves, a few rounds over, to the mean location of
 # the cells that share its signal nets (nets of up to `fanout` pins), clamped

@@ -1,14 +1,8 @@
 # Stronger drives on the routed ECO database, on its own extraction at SS.
-# flow/eco.mk runs it only with ECO_UPSIZE_LIMIT above 0; it is off, see
-# there and run r26.
-#
-# r25's routed patch missed setup on the coalescer's count and timer
-# registers of about 25 vectors. Each path runs from the configuration
-# registers through the vector decode of the frozen logic to the room and
-# back, and the decode's last cells were sized for their frozen loads: on
-# vector 19, a BUFx2 took 142.9 ps and an INVx1 whose net now reaches into
-# the room 117.2 ps at 262.6 ps of slew, while every cell of the path was
-# already SLVT. Threshold-voltage swaps cannot mend such a stage.
+# No make target runs or sources this file now. It runs at commit 086df66,
+# where it stands as flow/eco/upsize.tcl and `make eco` runs it after the
+# first route when ECO_UPSIZE_LIMIT is above 0; the paths below are those of
+# that commit.
 #
 # The patch's threshold-voltage swaps, chosen on the placement estimate, go
 # back to the frozen master first. Then the combinational cells on failing

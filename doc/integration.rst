@@ -5,14 +5,9 @@ Harrier-NQE is delivered as one flat hard block, ``nqe``, with an outline of
 320.976 by 161.730 um. It has one clock, one reset and 21 SRAM macros inside.
 Signals route on M2 to M7 inside the block, and M8 and M9 carry its power
 grid, so chip signals must not be routed over the block. The figures below
-come from the routed databases of run r29 (the frozen design) and run r30
+come from the routed databases of run r29 (the frozen design) and run r31
 (its coalescing-disable ECO), as each entry says, or from earlier runs where
-an entry names them. The RTL changed at
-commit 7863b5a, and run r28 laid it out again in the same outline with the
-same pins. Run r29 added the clock trim on r28's route: its sign-off passed
-with setup +2.5 ps at SS, hold +5.7 ps at FF, IR drop 1.90% and 101.15 mW
-(estimates), and a clock arrival figure of 395.4 ps at SS and 275.3 ps at
-FF. The views below were built from r30's ECO database.
+an entry names them. The views below were built from r31's ECO database.
 
 Pins
 ----
@@ -85,9 +80,9 @@ against the block's clock arrival, which the Liberty models carry as the
 clock tree path of ``clk``. The block's insertion at SS is over the 350 ps
 limit of the project's own check, so the top must be balanced against the
 figures of the database it integrates. Those of r29, the frozen database,
-and of r30, its ECO database, are:
+and of r31, its ECO database, are:
 
-.. list-table:: Clock arrival at the registers, r29 and r30 databases, extracted parasitics
+.. list-table:: Clock arrival at the registers, r29 and r31 databases, extracted parasitics
    :header-rows: 1
 
    * - Database, corner
@@ -110,9 +105,7 @@ These are the project's clock check on the final databases. On the frozen
 database at SS the free flops arrive from 370.2 to 439.6 ps, the gated ones
 from 363.5 to 440.3 ps and the SRAM clock pins from 367.7 to 415.3 ps. The
 mean arrival, from which the port budgets count, was 395.4 ps at SS and
-275.3 ps at FF in r29's sign-off of the frozen database. The trim stage
-gave the clock cells of the latest sinks their SLVT twin, which took the
-latest arrival at SS from 447.7 to 440.3 ps.
+275.3 ps at FF in r29's sign-off of the frozen database.
 
 Ports and budgets
 -----------------
@@ -357,12 +350,12 @@ The models are written one corner a session because with both corners
 loaded ``write_timing_model`` gives the fast model the slow corner's clock to
 output, which would hide hold misses at the top. On the r08 database the netlist and the SPEF of the views equal
 the flow's own ``6_final.v`` and ``6_final.spef`` (apart from the SPEF's date
-line). In r30 ``make views`` built every view from the ECO database. Its
+line). In r31 ``make views`` built every view from the ECO database. Its
 view sessions read +5.1 ps of setup and +17.5 ps of hold at SS, and
 +149.3 ps and +5.7 ps at FF, and a mean clock arrival of 386.2 ps at SS
 and 271.1 ps at FF, counted without a driver on ``clk``. The frozen
 database's views are built with ``make views VIEWS=build/views-frozen``
-and ``VIEWS_ODB`` on the frozen database (r27 did so for r23's).
+and ``VIEWS_ODB`` on the frozen database.
 
 Rebuilding
 ----------
@@ -405,13 +398,9 @@ own extraction (``flow/eco/swap.tcl``), set on the routed database by
 ``flow/eco/apply.tcl``. The detailed route starts only while more than 25 GB
 of memory is available (``ECO_ROUTE_MEMORY_GB``).
 
-With ``ECO_EDIT`` empty, ``make eco`` runs the earlier substitution search
-(``flow/eco/compare.tcl``) instead, which places a copy of the new logic in
-the room kept east of the MSI-X macros. On r23's database that search
-rebuilt the counters' next state in the room, and its sign-off missed setup
-at SS, data slew and metal spacing beside the clock trunk (runs r26 and
-r27), so ``make eco`` no longer uses it. Runs r11, r26, r27, r29 and r30 record
-what each step gave.
+The earlier substitution search and its upsize step are kept in
+``flow/eco/search/``. No make target runs or sources them; they run whole at
+commit 086df66.
 
 Coalescing-disable ECO
 ----------------------
@@ -431,4 +420,4 @@ of the instances may change, and the same limits apply, so the chip sees no
 change at the ports. The ECO has its own sign-off configuration,
 ``signoff/nqe_eco.toml``, with the same limits file, and the views are handed
 over again from the ECO database. On r29's database the ECO passes its
-sign-off (SIGNOFF PASS nqe-eco, run r30) with 1.67% of the cells changed.
+sign-off (SIGNOFF PASS nqe-eco, run r31) with 1.67% of the cells changed.

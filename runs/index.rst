@@ -332,3 +332,13 @@ views are estimates.
      - 96,328 placed (sign-off's count)
      - 51,911 die
      - :doc:`r30_eco_signoff`
+   * - r31
+     - the coalescing-disable ECO on r29's database from ``make eco`` with the hand-written change alone (the substitution search and the upsize step out of its recipes): the same 1,549 cells and 60 resized, 1.67% of cells changed, proven equal at every endpoint, 2,821 nets routed in place of 2,844; SIGNOFF PASS nqe-eco (29 passed), no release verdict (its release run was cut off); own check: insertion 440.5 ps at SS fails
+     - +2.5
+     - 0
+     - 5.7 at FF
+     - 0
+     - 0 markers
+     - 96,328 placed (sign-off's count)
+     - 51,911 die
+     - :doc:`r31_eco_without_search`

@@ -103,7 +103,7 @@ check's 22 items among them, in 26 minutes.
      - 1,549, 1.67%
    * - setup at SS (ps)
      - +7.8
-     - +2.5 (+148.8 at TT, +229.0 at FF)
+     - +2.5 (+107.9 at TT, +149.3 at FF)
    * - hold at FF (ps)
      - +5.7
      - +5.7 (+17.5 at SS, +12.6 at TT)

@@ -33,8 +33,8 @@ nqe-eco,exceptions,7
 nqe-eco,hold_slack_ns,0.005731
 nqe-eco,max_delays_ns,1.111
 nqe-eco,period_ns,1.111
-nqe-eco,power_mw,101.27
+nqe-eco,power_mw,101.271
 nqe-eco,setup_slack_ns,0.002462
 nqe-eco,synth_cells,91671
 nqe-eco,timed_endpoints,72495
-nqe-eco,wire_length_um,1.08228e+06
+nqe-eco,wire_length_um,1.08227e+06

@@ -17,37 +17,32 @@ The picture is the routed database of run r29 without fill, taps and decaps
 channel blockages yellow), drawn by `scripts/layout_picture.tcl` with
 `PICTURE_ODB` set to `5_route.odb`, whose cells are those of `6_final.odb`.
 `runs/r30_eco_layout.png` shows the cells that the coalescing-disable ECO
-adds.
+adds; r31's database draws the same picture.
 
-**Status: both databases signed off; one own check missed.** The frozen
-design of run r29 passes the whole `signoff run signoff/nqe.toml --record`
-(SIGNOFF PASS nqe, 28 checks passed) and its release run. The
-coalescing-disable ECO database of run r30, built on it, passes the whole
-`signoff run signoff/nqe_eco.toml --record` (SIGNOFF PASS nqe-eco, 29
-checks passed) and its release run, with 1.67% of the cells changed. Both
-pass every own check but one: clock insertion at SS, 440.3 ps on the
-frozen database and 440.5 ps on the ECO's against 350 ps, a listed miss
-after six clock trees (r13) and later attempts (signoff/pending). No
+**Status: not signed off.** The project's clock insertion check fails
+at SS on both databases: 440.3 ps on the frozen database of run r29 and
+440.5 ps on the coalescing-disable ECO database of run r31, against
+350 ps, a listed miss after six clock trees (r13) and later attempts
+(signoff/pending). The committed flow has not run in one piece from a clean
+checkout (Open items). What passes: the frozen database's whole
+`signoff run signoff/nqe.toml --record` (SIGNOFF PASS nqe, 28 checks
+passed) and its release run; the ECO database's whole
+`signoff run signoff/nqe_eco.toml --record` (SIGNOFF PASS nqe-eco,
+29 checks passed) with 1.67% of the cells changed (its release run did
+not finish, so it has no release verdict); and on both
+databases every other own check (utilization, the SLVT share, clock skew,
+scan shift through all 16 chains and the four-state reset check). No
 release is tagged; the last results are those of the latest commit on
 main.
 
-Run r28 laid out the RTL of commit 7863b5a, which mends four function
-defects found at the ports (an SQ drain reported while a decided read or a
-held grant was still inside, a back-end link taking a command only every 7
-cycles, ready outputs still high as the reset acts, and an MSI-X table
-write lost to the reset). The die keeps the outline frozen at RTL freeze.
-Run r29 continued from r28's stage results through a new trim stage after
-the fix stage, which gives the clock cells of the latest sinks their SLVT
-twin and took the skew at SS from 84.2 to 76.8 ps, and through the final
-stage. r28's flow
-had two steps run by hand with the commands that the committed recipes now
-run, so the committed flow has not yet run in one piece from a clean
-checkout. On the frozen database setup is +2.5 ps at SS, hold +5.7 ps at
-FF, no data slew pin is over 320 ps, clock slew is 56.822 ps at TT, there
-is no DRC or routing marker, LVS, equivalence, gate-level simulation,
-coverage and mutants pass, and IR drop is 1.90% (estimate). Utilization,
-the SLVT share, clock skew, scan shift through all 16 chains and the
-four-state reset check pass.
+The frozen design's RTL is that of commit 7863b5a, laid out in the outline
+frozen at RTL freeze. Its database comes from r28's stage results up to the
+fix stage, a trim stage that gives the clock cells of the latest sinks
+their SLVT twin, and the final stage (r29). On the frozen database setup
+is +2.5 ps at SS, hold +5.7 ps at FF, no data slew pin is over 320 ps,
+clock slew is 56.822 ps at TT, there is no DRC or routing marker, LVS,
+equivalence, gate-level simulation, coverage and mutants pass, and IR drop
+is 1.90% (estimate).
 
 The coalescing-disable ECO is written as gates on the routed database
 (`flow/eco/edit.tcl`). Each vector's count and timer registers are cleared,
@@ -58,21 +53,20 @@ to the patched netlist at every endpoint before the route
 (`flow/eco/prove.tcl`); the route gives the nets it lays on M6 or M7, the
 clock trunk's layers, the spacing that the deck asks beside wide wires,
 and after the route `flow/eco/swap.tcl` gives cells on failing paths their
-SLVT twin on the route's own extraction. On r30's database setup is
-+2.5 ps at SS, hold +5.7 ps at FF, clock slew 56.83 ps at TT, and there is
-no routing or DRC marker. The earlier substitution search
-(`flow/eco/compare.tcl`, `flow/eco/place.tcl`, `flow/eco/counterexample.py`),
-which rebuilt the counters' next state in the kept room and missed setup,
-slew and routing on r23's layout, stays in the tree and runs with
-`ECO_EDIT` empty; it last ran whole at commit 086df66 (r27).
+SLVT twin on the route's own extraction. On r31's database setup is
++2.5 ps at SS, hold +5.7 ps at FF, clock slew 56.83 ps at TT, and there
+is no routing or DRC marker. The earlier substitution
+search and its upsize step are kept in `flow/eco/search/`; no make target
+runs or sources them, and they run whole at commit 086df66 (`make eco`
+there, with `ECO_UPSIZE_LIMIT` above 0 for the upsize step).
 
-**RTL freeze.** The RTL was frozen at commit eddfd6a and changed at commit
-7863b5a for the four defects above, each shown by a bench test that fails
-before it. The die outline at freeze is 320.976 x 161.730 um (51,911 um2,
-core 50,615 um2), and `flow/die.tcl` keeps it. A later RTL change needs a reason from a report, a review or
-a failing test, and coverage runs in CI from the freeze on. The
-coalescing-disable change (doc/interface.rst, Change 1) is kept as a patch
-set in `eco/` and is not part of the frozen RTL.
+**RTL freeze.** The RTL was frozen at commit eddfd6a; the frozen design's
+RTL is that of commit 7863b5a. The die outline at freeze is 320.976 x
+161.730 um (51,911 um2, core 50,615 um2), and `flow/die.tcl` keeps it. A
+later RTL change needs a reason from a report, a review or a failing test,
+and coverage runs in CI from the freeze on. The coalescing-disable change
+(doc/interface.rst, Change 1) is kept as a patch set in `eco/` and is not
+part of the frozen RTL.
 
 ## Targets
 
@@ -81,15 +75,15 @@ project's own checks on the database of runs/r29_clock_trim_and_eco_gates.rst,
 built from the RTL of commit 7863b5a with the flow of commit 4f3a28d (r28's
 stage results up to the fix stage, commit 182f62c). The ECO rows come from
 `signoff run signoff/nqe_eco.toml --record` and the project's checks on the
-ECO database of runs/r30_eco_signoff.rst, made by `make eco-signoff` at
-commit 03187a6 on r29's database.
+ECO database of runs/r31_eco_without_search.rst, made by `make eco-signoff` at
+commit e817fba on r29's database.
 
 | Target | Limit | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
 | core clock at SS, 5% OCV, 33 ps setup uncertainty | 1.111 ns, WNS >= 0 | +2.5 ps at SS, +107.8 ps at TT, +149.2 ps at FF | r29 | 4f3a28d |
 | hold | WNS >= 0 | +17.7 ps at SS, +12.7 ps at TT, +5.7 ps at FF, both modes | r29 | 4f3a28d |
 | data slew | 320 ps | no pin over at SS, TT or FF; capacitance passes | r29 | 4f3a28d |
-| clock insertion, skew (own check, extracted) | 350 ps, 80 ps at SS and FF | insertion 440.3 ps at SS (fails), skew 76.8 ps at SS; 311.5 ps and 59.3 ps at FF; r28: 447.7 and 84.2 ps at SS | r29, r13 | 4f3a28d |
+| clock insertion, skew (own check, extracted) | 350 ps, 80 ps at SS and FF | insertion 440.3 ps at SS (fails), skew 76.8 ps at SS; 311.5 ps and 59.3 ps at FF | r29, r13 | 4f3a28d |
 | static IR drop | 2.5% per rail | 1.90% (estimate, fakeram power) | r29 | 4f3a28d |
 | routing, DRC, LVS | no marker | router: 0 markers; DRC: passes; routing rules: pass; LVS passes | r29 | 4f3a28d |
 | cycles per command, workload | at most 3 | 2.82 | r29 | 4f3a28d |
@@ -104,8 +98,8 @@ commit 03187a6 on r29's database.
 | clock slew at the flops | 60 ps at TT | 56.822 ps, passes; port register skew 32.5 ps, passes | r29 | 4f3a28d |
 | power, workload at 900 MHz | not specified | 101.15 mW (estimate, fakeram views) | r29 | 4f3a28d |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | 99.8% and 99.5%; 96.7% and 90% of mutants; survivors listed in r06 | r29 | 4f3a28d |
-| ECO instances changed | below 2% | 1.67% by sign-off's count (1,549 cells added, 60 resized, of 96,328 placed), proven equal to the patched netlist at every endpoint | r30 | 03187a6 |
-| ECO database, same limits | as above | SIGNOFF PASS nqe-eco: setup +2.5 ps at SS, hold +5.7 ps at FF, no data slew or capacitance miss, clock slew 56.83 ps at TT, port register skew 32.3 ps, no routing or DRC marker, LVS, equivalence, gate-level simulation and the frozen check pass, IR drop 1.90% (estimate), 101.27 mW (estimate); own checks: insertion 440.5 ps at SS (fails), skew 76.9 ps, SLVT 3.7%, scan shift through 16 chains of 985 or 986 flops and the reset check pass | r30 | 03187a6 |
+| ECO instances changed | below 2% | 1.67% by sign-off's count (1,549 cells added, 60 resized, of 96,328 placed), proven equal to the patched netlist at every endpoint | r31 | e817fba |
+| ECO database, same limits | as above | SIGNOFF PASS nqe-eco: setup +2.5 ps at SS, hold +5.7 ps at FF, no data slew or capacitance miss, clock slew 56.83 ps at TT, port register skew 32.3 ps, no routing or DRC marker, LVS, equivalence, gate-level simulation and the frozen check pass, IR drop 1.90% (estimate), 101.27 mW (estimate); own checks: insertion 440.5 ps at SS (fails), skew 76.9 ps, SLVT 3.7%, scan shift through 16 chains of 985 or 986 flops and the reset check pass | r31 | e817fba |
 
 Runs and their records are in `runs/` (`runs/index.rst`). The cell count is
 well above the estimate because the requirements keep every queue's pointers,
@@ -117,7 +111,7 @@ estimates.
 ## Open items
 
 - Clock insertion at SS, 440.3 ps against 350 ps on the frozen database
-  (own check, r29) and 440.5 ps on the ECO's (r30); the FF figures pass at
+  (own check, r29) and 440.5 ps on the ECO's (r31); the FF figures pass at
   311.5 and 311.9 ps, and the skew passes at both corners. The
   registers at the north-east corner lie 480 um from the clock pin, and six
   trees were tried (r13); SLVT twins for the clock cells of the latest
@@ -126,18 +120,11 @@ estimates.
   ran two steps by hand with the commands that the recipes now run, and r29
   continued from r28's stage results. One `make signoff` of the present
   flow takes about five hours (r27).
-- The trim and swap sessions read wrong worst-slack figures after
-  `swapMaster` on a database timed from a SPEF (-1,267.9 ps in r29's trim,
-  -523.8 ps in r28's swaps, with no failing endpoint). In a scratch session
-  that repeated r29's trim on its input (r30), `report_checks` read the
-  right worst path (+3.8 ps) beside the wrong figure, and
-  `sta::delays_invalid`, which has every delay computed again, gave +3.8 ps
-  for it: the session's incremental update leaves the worst-slack figures
-  stale. The trim chooses by pin slacks and the worst hold slack (5.9 ps
-  both ways there), the fix stage's swaps come from path searches while its
-  round loop reads the worst setup figure, and each stage extracts again
-  after its swaps and reports from that extraction. The scripts are unchanged, since the signed-off
-  databases were built with them.
+- The flow's sessions read stale worst-slack figures after `swapMaster`,
+  and each stage extracts again and reports from that extraction; the
+  ECO's swap rounds (`flow/eco/swap.tcl`) read the same figure. The scripts
+  are unchanged, since the databases that passed sign-off were built with
+  them.
 - With both corners loaded the flow's sessions take the port budgets'
   reference at another pin than sign-off does one corner at a time, so
   their setup figures on input and output paths read up to 27 ps lower
@@ -178,7 +165,9 @@ model tests and then the checks on the placed database beside it. In a
 rehearsal of `.ci/run` in a fresh clone of commit 568966b with an empty
 HOME, with nothing else running, the whole run took 646 s (10.8 minutes):
 the flow to global placement 581 s, the checks on the placed database 65 s
-after it, and the function checks 190 s beside the flow. The
+after it, and the function checks 190 s beside the flow. A rehearsal of
+commit e817fba, with the ECO's sign-off running beside it, took 1,230 s
+(r31). The
 chain cannot stop earlier, because the scan chains are stitched after
 global placement and the scan rules judge them.
 
@@ -198,7 +187,7 @@ models.
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the simulation models of the fakeram macros |
 | `tb/` | the self-checking top-level testbench |
 | `constraints/` | SDC by mode: `nqe_func.sdc`, `nqe_shift.sdc` |
-| `flow/` | ORFS configuration and the project's Tcl hooks |
+| `flow/` | ORFS configuration and the project's Tcl hooks; `flow/eco/` the ECO's scripts, and `flow/eco/search/` the earlier substitution search, which no target runs |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `model/` | Murphi models and the Python reference model |
 | `scripts/` | the project's own checks and the CI script |

@@ -9,7 +9,7 @@ SIGNOFF_BUILD ?= build/signoff-runs
 SIGNOFF_FLAGS ?= --record
 PYTHON ?= python3
 
-.PHONY: all bench mutants coverage early ci signoff signoff-only eco-signoff model-test help
+.PHONY: all bench bench-faults mutants coverage early ci signoff signoff-only eco-signoff model-test help
 
 all: place
 
@@ -28,6 +28,15 @@ bench:
 
 mutants:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_BUILD)/mutants
+
+# the bench built by Verilator alone on a copy of the tree; unoptimised C++
+# builds in a quarter of the time, and a run still takes a second
+BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module nqe_tb \
+	-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+# each one-line RTL fault in tests/cases/bench/ must make its run fail
+bench-faults:
+	BENCH_VERILATOR='$(BENCH_VERILATOR)' PYTHON=$(PYTHON) bash tests/bench/run_faults.sh
 
 coverage:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_BUILD)/coverage

@@ -120,8 +120,8 @@ The finding numbers refer to the first table of :doc:`design_review`, and
      - Rate, outbound and inbound occupancy.
      - 1, 5, 6
    * - ``latency``
-     - 24 single reads of 1 to 3 entries on nine quiet queues, ``pcie_tx_ready`` held high, latency 24 and turnaround 30 cycles.
-     - Exact entry counts, back ends used in round-robin order, latency figures.
+     - 24 single reads of 1 to 3 entries on nine quiet queues, ``pcie_tx_ready`` held high, latency 24 and turnaround 30 cycles. Then, with ``pcie_tx_ready`` low, two entries each on SQs 3 to 8 rung one at a time, 16 cycles apart, then on SQ 1, and ``pcie_tx_ready`` high again.
+     - Exact entry counts, back ends used in round-robin order, latency figures. The entry reads leave for SQs 3, 4, 5, 6, 7, 8 and 1 in that order: the engine holds the reads of the first SQs rung, and round robin in queue order after the SQ picked last puts SQ 1 after SQ 8 for any number held below six.
      -
    * - ``wrap``
      - QSIZE 1 admin and I/O queue pairs wrapping several times, a QSIZE 4095 SQ and CQ each taking 4,100 and more entries, completions split at every entry and interleaved, then fetch indexes 61 to 63 and 126 to 127 on a 128-entry SQ with Max Read Request Sizes of 256 and 128 bytes. After a reset, all 44 queue pairs with SQs of 16 to 64 entries and CQs of 8 to 16 entries, head doorbells per six entries. Six rounds of 1 to 3 entries per queue, then eight rounds in which every CQ is held full while the prefetch slots of its SQ fill, with the head at each slot position twice, then 64 entries per queue while a quarter of the CQs at a time is not consumed until each has filled, with random consumption pauses on all of them.
@@ -140,8 +140,8 @@ The finding numbers refer to the first table of :doc:`design_review`, and
      - Exact message counts per vector in each phase, the timer message within (TIME - 1) x TICK to TIME x TICK cycles plus 200, the pending message sent once on unmask with the new table entry. On vector 0, a timer message, a count message and a restart by the admin entry, with exact counts. Every vector sends by count and by timer.
      -
    * - ``reset``
-     - 16 queues in traffic with DSTRD 1, a Max Read Request Size of 128 bytes and THR 1, reset for 7 cycles with reads and commands in flight, then a doorbell, a credit pulse on link 0 and an invalid return-link packet in the first cycle out of reset. The back-end completions of up to 12 commands sent before the reset are then returned. Queues are created again without rewriting the MSI-X table.
-     - No transfer accepted in reset, all three first-cycle transfers accepted in that cycle, one event each for the doorbell and the packet, code 6 for each stale completion, settings back to reset values (stride 4, reads of four entries), the first command on link 0 alone, masks set and pending messages sent with the kept table entries after unmasking.
+     - 16 queues in traffic with DSTRD 1, a Max Read Request Size of 128 bytes and THR 1, reset for 7 cycles with reads and commands in flight, then a doorbell, a credit pulse on link 0 and an invalid return-link packet in the first cycle out of reset. The back-end completions of up to 12 commands sent before the reset are then returned. Queues are created again without rewriting the MSI-X table. Last, all 16 queue pairs are disabled.
+     - No transfer accepted in reset, all three first-cycle transfers accepted in that cycle, one event each for the doorbell and the packet, code 6 for each stale completion, settings back to reset values (stride 4, reads of four entries), the first command on link 0 alone, masks set and pending messages sent with the kept table entries after unmasking. Every SQ drains once the commands sent after the reset complete, including the SQs that had commands in flight at the reset.
      - 8, second reading 1
    * - ``reset``, second part
      - Vectors 0 to 3 programmed and unmasked with traffic on their CQs. Three resets, each with an MSI-X table write (the address low dword of vector k) and a return-link packet offered from edge f+k, where ``rst_n`` falls just before edge f+1, for k = 3, 1 and 2. After each reset the queues are created again, the vectors unmasked and entries posted.
@@ -206,6 +206,35 @@ places not reached are the ``scan_mode`` arm of the reset select in
 lost events in ``nqe_config`` (``lost_sum[12]``), which needs more than 4,095
 events dropped before one overflow report leaves.
 
+Seeded RTL faults
+-----------------
+
+``make bench-faults`` builds the bench with Verilator on copies of ``rtl/``,
+``tb/`` and ``design.json``, one without a fault and one for each case in
+``tests/cases/bench/``. A case holds one RTL line changed or removed, the run
+that must catch it and the message that run must print. A case is caught only
+when its run ends in ``BENCH FAIL`` with that message, and the same run passes
+on the copy without a fault. The script fails when a case is missed, when a
+patch does not apply or a bench does not build, and when it finds no cases.
+CI runs it beside the function checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 12 14
+
+   * - Case
+     - Fault
+     - Run
+     - Message
+   * - ``sq_command_count_kept_over_reset``
+     - ``nqe_sq_state``: the gate of an SQ's command count opens with the reset and the queue enable together only, so that the count of commands in flight at a reset is kept into the new queue.
+     - ``reset``
+     - SQ drained but no event reported
+   * - ``fetch_lowest_queue_first``
+     - ``nqe_fetch``: the mask of the SQs after the one picked last loses its driver, so that the lowest eligible SQ is always picked.
+     - ``latency``
+     - fetch order
+
 Points settled in the bench
 ---------------------------
 
@@ -220,8 +249,9 @@ and each point should be settled in the specification.
 - ``be_cmd_sop``, ``be_cmd_data``, ``pcie_tx_sop`` and ``pcie_tx_eop`` are not
   compared while their valid is low.
 - Before the first reset the outputs are not compared.
-- The order in which queues are fetched is not checked. The first choice of
-  each class and of the back ends is not predicted.
+- The order in which queues are fetched is checked only in the fetch-order
+  phase of the ``latency`` run. The first choice of each class and of the
+  back ends is not predicted.
 - An entry that leaves while a vector's timer may be expiring can be counted
   in either period, so the runs that combine a threshold with a timer keep
   TIME x TICK well beyond the spread of one queue's entries.

@@ -2,9 +2,7 @@ ECO_SRC ?= build/eco/src
 ECO_TEST ?= build/eco-test
 ECO_PATCHES := eco/coalescing_disable_rtl.patch eco/coalescing_disable_bench.patch eco/coalescing_disable_model.patch
 ECO_APPLY = patch -p1 -s --fuzz=0 --no-backup-if-mismatch
-# unoptimised C++ builds in a quarter of the time, and the one run still takes a second
-ECO_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module nqe_tb \
-	-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+ECO_VERILATOR = $(BENCH_VERILATOR)
 ECO_RUN = +test=coalescing_disable +period_ns=1.111
 
 .PHONY: eco-rtl eco-test

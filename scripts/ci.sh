@@ -71,6 +71,7 @@ CI_FUNCTION_CHECKS=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
 # it, and the three checks on the placed database run beside each other.
 start function function_checks
 start model-tests python3 -m pytest -q tests/model
+start bench-faults make bench-faults BENCH_FAULTS_BUILD=$out/bench-faults
 step flow-gpl flow_gpl
 
 start early early_checks
@@ -84,6 +85,7 @@ finish floorplan-rules
 finish floorplan-rules-fault
 finish utilization-rule-fault
 finish model-tests
+finish bench-faults
 finish function 40
 
 [ ${#names[@]} -gt 0 ] && echo "failed: ${names[*]}"

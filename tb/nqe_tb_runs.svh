@@ -178,6 +178,58 @@
       exact_read(i % 9, 1 + i % 3);
     $display("FIGURE doorbell_latency_cycles %0d", worst_doorbell_latency);
     $display("FIGURE completion_latency_cycles %0d", worst_completion_latency);
+    measure_latency = 0;
+    link_check = 0;
+    fetch_order();
+  endtask
+
+  // Fetch order. With pcie_tx_ready low, SQs 3 to 8 are rung one at a time, each only after the one before has had
+  // time to be picked, so that the engine takes as many reads as it can hold in order and the rest wait eligible;
+  // then SQ 1 is rung. Round robin in queue order, after the queue picked last, then reads SQ 1 after SQ 8, for any
+  // number of reads held below six. Each queue gets two entries, so that one read empties it.
+  task automatic fetch_order();
+    int rung[7];
+    int order[$];
+    int fetched[7];
+    int start;
+    int t0;
+    string text;
+    rung = '{3, 4, 5, 6, 7, 8, 1};
+    tx_stall_pct = 100;
+    for (int i = 0; i < 7; i++) begin
+      t0 = sq_tail[rung[i]];
+      post(rung[i], 2);
+      start = cycle;
+      while (sq_tail[rung[i]] == t0 && cycle - start < 400)
+        @(negedge clk);
+      if (sq_tail[rung[i]] == t0)
+        fail($sformatf("bench: tail doorbell of SQ %0d not taken", rung[i]));
+      wait_cycles(16);
+    end
+    for (int i = 0; i < 7; i++)
+      fetched[i] = sq_fetch[rung[i]];
+    tx_stall_pct = 0;
+    start = cycle;
+    while (order.size() < 7 && cycle - start < 2000) begin
+      @(negedge clk);
+      for (int i = 0; i < 7; i++)
+        if (sq_fetch[rung[i]] != fetched[i]) begin
+          order.push_back(rung[i]);
+          fetched[i] = sq_fetch[rung[i]];
+        end
+    end
+    text = "";
+    foreach (order[i])
+      text = {text, $sformatf(" %0d", order[i])};
+    $display("fetch order: entry reads for SQs%s", text);
+    if (order.size() != 7)
+      fail($sformatf("fetch order: %0d of 7 entry reads seen", order.size()));
+    else
+      for (int i = 0; i < 7; i++)
+        if (order[i] != rung[i])
+          fail($sformatf("fetch order: read %0d is for SQ %0d, round robin in queue order expects SQ %0d", i + 1,
+                         order[i], rung[i]));
+    wait_idle(4000);
   endtask
 
   // smallest and largest queues, wraps, 4 KiB boundaries
@@ -614,6 +666,7 @@
   task automatic run_reset();
     int tags_before;
     int reads_before;
+    int queues_before;
     int first_cycle;
     host_latency = 60;
     host_jitter = 10;
@@ -632,9 +685,12 @@
     wait_cycles(900);
     tags_before = outstanding_tags();
     reads_before = 0;
-    for (int q = 0; q < queue_count; q++)
+    queues_before = 0;
+    for (int q = 0; q < queue_count; q++) begin
       reads_before += rd_open[q];
-    $display("reset: %0d commands and %0d reads in flight", tags_before, reads_before);
+      queues_before += sq_outstanding[q] != 0;
+    end
+    $display("reset: %0d commands from %0d SQs and %0d reads in flight", tags_before, queues_before, reads_before);
     if (tags_before == 0 || reads_before == 0)
       fail("reset run found no traffic in flight");
 
@@ -690,6 +746,10 @@
     for (int q = 0; q < 16; q++)
       post(q, 30);
     wait_idle(20000);
+
+    // the queues created after the reset are disabled: each drains once the commands sent since it was created have
+    // completed, including the SQs that had commands in flight at the reset
+    remove_queues(0, 15);
   endtask
 
   // queues disabled and created again under traffic

@@ -137,15 +137,16 @@ The test command is
     make ci
 
 which runs `signoff run signoff/nqe.toml --only lock,design,bench,mutants,coverage`,
-the model unit tests, the flow through global placement, `signoff run --early`
-on the placed database and the floorplan rules with their failing
-demonstration. `.ci/run` installs what it needs and calls it.
+the model unit tests, the bench's seeded RTL faults (`make bench-faults`), the
+flow through global placement, `signoff run --early` on the placed database
+and the floorplan rules with their failing demonstration. `.ci/run` installs what it needs and calls it.
 
 Other targets:
 
 | Target | What it does |
 | --- | --- |
 | `make bench` | the testbench on the RTL through `signoff` |
+| `make bench-faults` | the testbench built with Verilator on copies of the tree, each with one RTL fault from `tests/cases/bench/`; each named run must fail with its stated message, and pass without the fault |
 | `make synth`, `make floorplan`, `make gpl`, `make place`, `make cts`, `make grt`, `make route`, `make closure`, `make fix`, `make trim`, `make final` | the flow stages, in `build/flow` (detailed routing at `ROUTE_CORES`, 12 threads); `closure` runs `CLOSURE_ROUNDS` rounds of repair on the extracted routed design, each routing the changed nets again; `fix` is a scripted ECO on the closed route that mends the nets over 288 ps of slew and routes the clock trunk at the deck's spacing (`flow/fix.tcl`), then gives cells on paths under 5 ps of slack their SLVT twin (`flow/fix_swap.tcl`); `trim` then gives the clock cells of the latest sinks their SLVT twin (`flow/clock_trim.tcl`) |
 | `make signoff` | the flow to GDS from a clean checkout, then the whole `signoff run --record` and the project's own checks, beside the ECO and its sign-off (`eco-signoff`), outside CI; stage times are in the run records |
 | `make check-clock-grt` | clock insertion and skew on the global route, ahead of the detailed route |

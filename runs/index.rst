@@ -342,3 +342,13 @@ views are estimates.
      - 96,328 placed (sign-off's count)
      - 51,911 die
      - :doc:`r31_eco_without_search`
+   * - r32
+     - bench only: a fetch-order phase in ``latency`` and SQ drains after the reset in ``reset``, each catching a seeded RTL fault (``make bench-faults``); bench, mutants (96.7% and 90%) and coverage pass; gate-level simulation of the new bench not run
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r32_bench_fetch_order_and_reset_drain`

@@ -97,7 +97,7 @@ commit e817fba on r29's database.
 | four-state reset check | no control output unknown | pass on 6_final.v | r29 | 4f3a28d |
 | clock slew at the flops | 60 ps at TT | 56.822 ps, passes; port register skew 32.5 ps, passes | r29 | 4f3a28d |
 | power, workload at 900 MHz | not specified | 101.15 mW (estimate, fakeram views) | r29 | 4f3a28d |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | 99.8% and 99.5%; 96.7% and 90% of mutants; survivors listed in r06 | r29 | 4f3a28d |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | 99.8% and 99.5%; 96.7% and 90% of mutants; survivors listed in r06 | r29, r32 | 4f3a28d, d370c77 |
 | ECO instances changed | below 2% | 1.67% by sign-off's count (1,549 cells added, 60 resized, of 96,328 placed), proven equal to the patched netlist at every endpoint | r31 | e817fba |
 | ECO database, same limits | as above | SIGNOFF PASS nqe-eco: setup +2.5 ps at SS, hold +5.7 ps at FF, no data slew or capacitance miss, clock slew 56.83 ps at TT, port register skew 32.3 ps, no routing or DRC marker, LVS, equivalence, gate-level simulation and the frozen check pass, IR drop 1.90% (estimate), 101.27 mW (estimate); own checks: insertion 440.5 ps at SS (fails), skew 76.9 ps, SLVT 3.7%, scan shift through 16 chains of 985 or 986 flops and the reset check pass | r31 | e817fba |
 
@@ -120,6 +120,10 @@ estimates.
   ran two steps by hand with the commands that the recipes now run, and r29
   continued from r28's stage results. One `make signoff` of the present
   flow takes about five hours (r27).
+- Gate-level simulation has not run on the bench of commit d370c77, which
+  adds the fetch-order phase and the drains after a reset (r32): the
+  netlists of r29 and r31 are no longer on the machine. Bench, mutants and
+  coverage pass with it.
 - The flow's sessions read stale worst-slack figures after `swapMaster`,
   and each stage extracts again and reports from that extraction; the
   ECO's swap rounds (`flow/eco/swap.tcl`) read the same figure. The scripts

@@ -52,6 +52,14 @@ latency 8 cycles.
 RTL (5 BENCH FAIL lines) and passes on the patched RTL. Each of the ten
 runs of the patched tree's bench also passes.
 
+CI rehearsal
+------------
+
+``.ci/run`` in a fresh clone of commit 40fa278, with an empty HOME and
+nothing else running: 8 steps passed, 0 failed, in 836 s. The seeded RTL
+faults step took 43 s and caught both cases; the function checks took
+259 s beside the flow.
+
 Not run
 -------
 

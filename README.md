@@ -172,7 +172,9 @@ HOME, with nothing else running, the whole run took 646 s (10.8 minutes):
 the flow to global placement 581 s, the checks on the placed database 65 s
 after it, and the function checks 190 s beside the flow. A rehearsal of
 commit e817fba, with the ECO's sign-off running beside it, took 1,230 s
-(r31). The
+(r31). A rehearsal of commit 40fa278, which adds the seeded RTL faults beside
+the function checks, took 836 s with nothing else running; its eight steps
+passed (r32). The
 chain cannot stop earlier, because the scan chains are stitched after
 global placement and the scan rules judge them.
 
